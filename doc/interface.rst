@@ -1,0 +1,505 @@
+Dipladenia-WB interface
+=======================
+
+Dipladenia-WB takes two blended pixels per ``clk_core`` cycle, converts and
+packs them, and writes them to memory over an AXI4 write master, while the
+same beats go on to the panel. This note gives what is seen at the ports and
+in the registers, which is what the testbench checks. The internal plan is
+in the block plan (``plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     -
+     - pixel clock domain, 943 ps; reset active low
+   * - ``clk_fab``, ``rst_fab_n``
+     - in
+     -
+     - AXI clock, 1250 ps; reset active low
+   * - ``clk_pix``, ``rst_pix_n``
+     - in
+     -
+     - panel clock, up to 300 MHz; reset active low
+   * - ``clk_cfg``, ``rst_cfg_n``
+     - in
+     -
+     - register port clock, 5 ns; reset active low
+   * - ``scan_clk``
+     - in
+     -
+     - scan shift clock, 10 ns
+   * - ``bl_valid``, ``bl_ready``
+     - in, out
+     - ``clk_core``
+     - blender stream handshake; ``bl_ready`` comes straight from a flop
+   * - ``bl_pixel[59:0]``
+     - in
+     - ``clk_core``
+     - pixel 0 in [29:0], pixel 1 in [59:30], each R[29:20] G[19:10] B[9:0]
+   * - ``bl_sof``, ``bl_eol``
+     - in
+     - ``clk_core``
+     - first beat of a frame, last beat of a line
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 
+     - ``clk_fab``
+     - AXI4 write channels, 40-bit address, 256-bit data, 6-bit ID
+   * - ``pn_valid``, ``pn_ready``
+     - out, in
+     - ``clk_pix``
+     - panel stream handshake
+   * - ``pn_pixel[59:0]``, ``pn_sof``, ``pn_eol``
+     - out
+     - ``clk_pix``
+     - the accepted blender beats, unchanged
+   * - ``cfg_req``, ``cfg_ack``
+     - in, out
+     - ``clk_cfg``
+     - four-phase register handshake
+   * - ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
+     - in
+     - ``clk_cfg``
+     - access type, byte address, write data
+   * - ``cfg_rdata[31:0]``
+     - out
+     - ``clk_cfg``
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``cfg_irq``
+     - out
+     - ``clk_cfg``
+     - interrupt, high while an enabled event bit is set
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static, ``scan_clk``
+     - test mode (every flop on ``scan_clk``) and shift enable; 0 in use
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``scan_clk``
+     - eight scan chains
+
+A stream beat moves in a cycle in which valid and ready are both high. Once
+the block raises ``pn_valid`` it holds it and the beat until ``pn_ready``.
+On AXI the block keeps the AXI4 rules: a valid once raised is held with its
+payload until ready.
+
+Blender stream
+--------------
+
+Frames and lines
+~~~~~~~~~~~~~~~~
+
+A frame has ``HEIGHT`` lines of ``WIDTH`` pixels, so ``WIDTH/2`` beats a line.
+``bl_sof`` is set on the first beat of a frame and ``bl_eol`` on the last beat
+of every line. The block checks every accepted beat against the settings of
+the frame in progress, and raises ``GEOMETRY_ERROR`` when:
+
+- ``bl_eol`` is set on a beat that is not the last of its line, or clear on
+  one that is;
+- ``bl_sof`` is set on a beat that is not the first after a complete frame
+  (the frame in progress is then cut, and the ``bl_sof`` beat starts a new
+  frame);
+- a beat without ``bl_sof`` arrives after the last line of a frame or before
+  the first frame.
+
+After a geometry error the writeback of the frame in progress stops as for a
+drop (below), and the block waits for the next ``bl_sof``. The panel still
+receives every accepted beat with its markers as they came.
+
+Ready
+~~~~~
+
+``bl_ready`` is low while ``rst_core_n`` is asserted and until the block is
+ready again after it. Otherwise it follows the settings of the frame in
+progress:
+
+.. list-table::
+   :header-rows: 1
+
+   * - panel enable
+     - writeback enable
+     - ``bl_ready`` follows
+   * - 1
+     - any
+     - room in the panel FIFO only
+   * - 0
+     - 1
+     - room in the write buffer
+   * - 0
+     - 0
+     - always high; beats are accepted and discarded
+
+With the panel off, ``bl_ready`` falls at most 4 cycles after the accepted
+beat that takes the write buffer's free count below the frame's ready
+threshold, so the blender may present at most 4 more beats after that. The
+free count is in 16-byte words: a beat reserves a word when it opens one
+(every second beat at 32 bpp, every fourth at 16 bpp), and the drain returns
+two words for each 32-byte beat that it moves out of the buffer into the
+drain FIFO. The count starts at 2,048 in linear order and at ``16 T`` in
+tile order (``T = WIDTH/16`` tiles a band), and it is carried across frames.
+It is only restarted when the buffer is empty.
+
+The threshold register holds 1 to 2,048. Each frame uses an effective
+threshold, clamped at its first beat to at least 3 words and at most 2,032 in
+linear order, or ``4 T - 4`` in tile order. These bounds keep room for the 4
+beats that follow the crossing beat, and let at least one burst (linear) or
+one tile (tile order) complete before the count can fall below the
+threshold.
+
+The block also holds ``bl_ready`` low, with the panel off, while a frame
+with another width, order or bits per pixel waits for the buffer to empty
+(see Write buffer), and while the frame queue is full.
+
+Drop
+~~~~
+
+With the panel live the blender is never held for the write buffer. A beat
+that finds no room in the write buffer stops the writeback of its frame:
+
+- the complete 64-byte segments already in the buffer are still written to
+  memory, in order, and nothing after them;
+- ``FRAME_DROPPED`` is raised, and ``FRAME_DONE`` is not raised for that
+  frame;
+- writeback starts again at the next frame's first beat.
+
+The same happens to a frame cut by a geometry error, to a frame whose first
+beat finds the frame queue full or the buffer holding a frame of another
+layout while the panel is live, to a tile-order frame whose format has 16
+bits per pixel or whose height is not a multiple of 4 (dropped at its first
+beat, nothing written), and to a frame cut by a reset (see Resets).
+
+In tile order a drop leaves a band incomplete. The block writes the tiles of
+that band that are complete, discards the rest, and restarts its tile layout
+from an empty buffer. A frame whose first beat arrives before that has
+finished is dropped too.
+
+Pixel processing
+----------------
+
+Conversion
+~~~~~~~~~~
+
+With ``CONVERT_ENABLE`` set, each pixel ``x = (R, G, B)`` becomes
+``y = (y0, y1, y2)``::
+
+   s_r = C[r][0]*R + C[r][1]*G + C[r][2]*B          (signed, exact)
+   y_r = clamp(((s_r + 512) >>> 10) + OFFSET[r], 0, 1023)
+
+The coefficients are 12-bit two's complement with 10 fraction bits (-2.0 to
+1.999), the offsets 12-bit two's complement in output units, and ``>>>`` is
+an arithmetic shift. With ``CONVERT_ENABLE`` clear, ``y = x``. The channels
+are kept in the pixel's order: ``y0`` in [29:20], ``y1`` in [19:10], ``y2``
+in [9:0]. For YCbCr output the matrix is programmed so that ``y0`` is Y,
+``y1`` is Cb and ``y2`` is Cr.
+
+Formats
+~~~~~~~
+
+``v[9:2]`` is the upper 8 bits of a 10-bit channel (truncation). Memory is
+little-endian, and pixel ``i`` of a line lies at byte ``i * bpp / 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FORMAT
+     - name
+     - bpp
+     - pixel word, MSB first
+   * - 0
+     - ARGB8888
+     - 32
+     - ``{8'hFF, y0[9:2], y1[9:2], y2[9:2]}``
+   * - 1
+     - ARGB2101010
+     - 32
+     - ``{2'b11, y0, y1, y2}``
+   * - 2
+     - RGB565
+     - 16
+     - ``{y0[9:5], y1[9:4], y2[9:5]}``
+   * - 3
+     - YCbCr 4:4:4, 8 bit
+     - 32
+     - ``{8'hFF, y2[9:2], y1[9:2], y0[9:2]}`` (bytes Y, Cb, Cr, A)
+   * - 4
+     - YCbCr 4:2:2 (YUYV)
+     - 16
+     - one 32-bit word for the pixel pair:
+       ``{cr[9:2], p1.y0[9:2], cb[9:2], p0.y0[9:2]}``
+
+In 4:2:2 the chroma of the pair is decimated: ``cb = (p0.y1 + p1.y1 + 1) >>
+1`` and ``cr = (p0.y2 + p1.y2 + 1) >> 1``, taken from the beat's two pixels.
+FORMAT values 5 to 7 are not stored (see the register table).
+
+Addresses
+~~~~~~~~~
+
+The frame starts at ``BASE`` (a multiple of 256 bytes). ``PITCH`` is a
+multiple of 256 bytes.
+
+- Linear order: line ``L`` starts at ``BASE + L * PITCH`` and holds
+  ``WIDTH * bpp / 8`` bytes. It is written in bursts of 256 bytes from the
+  line start, the last burst of a line being shorter where the line is not a
+  multiple of 256 bytes.
+- Tile order (32 bpp only, ``HEIGHT`` a multiple of 4): band ``b`` holds
+  lines ``4b`` to ``4b+3``, and tile ``t`` of the band holds pixels ``16t``
+  to ``16t+15`` of those lines. The tile lies at ``BASE + b * PITCH + 256 t``,
+  row ``r`` of the tile at ``+64 r`` and pixel ``x`` of the row at ``+4 x``.
+  Each tile is one burst.
+
+Software keeps ``PITCH`` at least the line length (linear) or ``16 * WIDTH``
+bytes (tile order); the block does not check it. No burst crosses a 4 KB
+boundary, because bases, pitches and bursts are multiples of 256 bytes.
+
+AXI4 write master
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - value
+   * - ``axi_awaddr``
+     - burst address, a multiple of 256 bytes
+   * - ``axi_awlen``
+     - beats minus 1, at most 7 (a 256-byte burst is 8 beats of 32 bytes)
+   * - ``axi_awsize``
+     - 5 (32 bytes)
+   * - ``axi_awburst``
+     - 1 (INCR)
+   * - ``axi_awlock``
+     - 0
+   * - ``axi_awcache``, ``axi_awprot``, ``axi_awqos``
+     - the frame's ``AXI_ATTR`` fields
+   * - ``axi_awid``
+     - the index of the outstanding-burst entry, 0 to ``OUTSTANDING - 1``
+   * - ``axi_wstrb``
+     - all ones (every line is a whole number of 32-byte beats)
+   * - ``axi_bready``
+     - high except in reset
+
+- At most ``OUTSTANDING`` (32) bursts are outstanding, from the AW handshake
+  to the B handshake. An ID is used again only after its B response.
+- W beats follow AW order. The first W beat of a burst is not presented
+  before the cycle in which that burst's ``axi_awvalid`` is first high.
+  ``axi_wlast`` marks the last beat of each burst. The beat's byte ``k`` is
+  ``wdata[8k+7:8k]``, the byte at address ``awaddr + 32 n + k`` for beat
+  ``n``.
+- Bursts of a frame are issued in address order within a line (linear) or
+  tile order within a band, lines and bands in order. B responses may return
+  in any order.
+- A response other than OKAY raises ``AXI_ERROR``; the burst is not retried.
+- ``FRAME_DONE`` is raised when every burst of a frame has had its B
+  response, the frame's last burst included.
+
+Panel stream
+------------
+
+With the panel enabled for a frame, every beat accepted from the blender
+appears once on ``pn_pixel``, ``pn_sof`` and ``pn_eol``, in order and
+unchanged. The panel is never held by the write buffer. With the panel
+disabled nothing is sent. The panel FIFO holds 128 beats.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_cfg``: the master raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable; the
+block raises ``cfg_ack`` once the write is done or ``cfg_rdata`` is valid;
+the master lowers ``cfg_req``; the block lowers ``cfg_ack``. The master keeps
+its outputs stable while ``cfg_req`` is high, and raises ``cfg_req`` again
+only after ``cfg_ack`` is low. ``cfg_ack`` rises 2 to 4 cycles after
+``cfg_req`` rises and falls 2 to 4 cycles after it falls. ``cfg_rdata`` is 0
+while ``cfg_ack`` is low.
+
+Addresses are byte addresses of 32-bit registers; ``cfg_addr[1:0]`` is
+ignored. An access to an address not listed reads 0, writes nothing and is
+acknowledged as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - access
+     - takes effect
+   * - 0x000
+     - CONTROL
+     - [0] WB_ENABLE, [1] PANEL_ENABLE, [2] CONVERT_ENABLE, [3] TILE_ORDER,
+       [6:4] FORMAT
+     - 0
+     - RW
+     - frame start after UPDATE
+   * - 0x004
+     - GEOMETRY
+     - [10:4] WIDTH/16, [27:16] HEIGHT
+     - WIDTH 1920, HEIGHT 1080
+     - RW
+     - frame start after UPDATE
+   * - 0x008
+     - BASE_LO
+     - [31:8] BASE[31:8]
+     - 0
+     - RW
+     - frame start after UPDATE
+   * - 0x00C
+     - BASE_HI
+     - [7:0] BASE[39:32]
+     - 0
+     - RW
+     - frame start after UPDATE
+   * - 0x010
+     - PITCH
+     - [23:8] PITCH[23:8]
+     - 0x1E00 (7,680 bytes)
+     - RW
+     - frame start after UPDATE
+   * - 0x014
+     - THRESHOLD
+     - [11:0] ready threshold in words
+     - 64
+     - RW
+     - frame start after UPDATE
+   * - 0x018
+     - AXI_ATTR
+     - [3:0] AWCACHE, [6:4] AWPROT, [11:8] AWQOS
+     - AWCACHE 3, others 0
+     - RW
+     - frame start after UPDATE
+   * - 0x020 + 4i
+     - COEFF0 to COEFF8
+     - [11:0] coefficient ``C[i/3][i%3]``
+     - 1024 for i = 0, 4, 8, else 0
+     - RW
+     - frame start after UPDATE
+   * - 0x044 + 4r
+     - OFFSET0 to OFFSET2
+     - [11:0] offset ``OFFSET[r]``
+     - 0
+     - RW
+     - frame start after UPDATE
+   * - 0x050
+     - UPDATE
+     - [0] write 1 to transfer the settings
+     - 0
+     - W, reads 0
+     - see Settings
+   * - 0x060
+     - STATUS
+     - [0] UPDATE_PENDING
+     - 0
+     - RO
+     -
+   * - 0x064
+     - EVENTS
+     - [0] FRAME_DONE, [1] FRAME_DROPPED, [2] AXI_ERROR, [3] GEOMETRY_ERROR
+     - 0
+     - W1C
+     - at once
+   * - 0x068
+     - IRQ_ENABLE
+     - [3:0] one enable per EVENTS bit
+     - 0
+     - RW
+     - at once
+   * - 0x07C
+     - ID
+     - [31:0] 0x5742_0100
+     - 
+     - RO
+     -
+
+Unused bits read 0. Stored values are clamped as they are written, and read
+back clamped: WIDTH/16 to 4 to 120, HEIGHT 0 to 1, THRESHOLD 0 to 1 and
+above 2,048 to 2,048; a FORMAT of 5 to 7 is stored as 0. ``cfg_irq`` is
+``|(EVENTS & IRQ_ENABLE)``, from a flop.
+
+Settings
+~~~~~~~~
+
+Every settings register (0x000 to 0x04C) is written into a software copy
+that frames never read. A write of 1 to UPDATE copies the whole set into a
+transfer copy, which is then held stable, and sets UPDATE_PENDING. The set
+crosses to ``clk_core``, waits there, and becomes the settings of the next
+frame at that frame's first accepted beat. UPDATE_PENDING clears once the
+set has been taken by a frame's first beat and the handshake has closed.
+
+Each frame keeps its own settings to its end: the last beats and bursts of a
+frame use its base, pitch, format, order, matrix and attributes, whatever
+has been written or transferred since.
+
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - settings register write while a frame starts
+     - no effect on any frame until UPDATE
+   * - UPDATE while a frame starts
+     - order free: the set goes to that frame or to the next one
+   * - UPDATE while UPDATE_PENDING is 1
+     - ignored; software waits for UPDATE_PENDING = 0
+   * - event and write-one-to-clear of the same EVENTS bit in one cycle
+     - the event wins, the bit stays set
+   * - IRQ_ENABLE write and an event in one cycle
+     - ``cfg_irq`` follows both from the next cycle
+   * - AXI error response on a dropped frame
+     - both AXI_ERROR and FRAME_DROPPED are set; FRAME_DONE is not
+   * - ``rst_cfg_n`` during an access
+     - ``cfg_ack`` is low at once; the access may or may not have taken
+       effect; the master starts again with ``cfg_req`` low
+
+Resets
+------
+
+Each reset is asserted asynchronously and released on its own clock through a
+two-flop synchronizer. Each must be held low for at least 4 cycles of its own
+clock (20 ns for ``rst_cfg_n``), with every clock running. The resets may be
+asserted in any combination and order. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what happens
+   * - ``rst_core_n``
+     - ``bl_ready`` low. The write buffer, pipeline and active and pending
+       settings are cleared (to reset values: writeback and panel off). The
+       AXI side finishes the bursts it has issued, with their W beats and B
+       responses, discards the rest and raises FRAME_DROPPED if a frame was
+       open. The panel side sends the beat it holds, then discards the
+       FIFO. Frames after the reset use the reset settings until software
+       writes UPDATE again; a transfer already pending is taken again.
+   * - ``rst_fab_n``
+     - AXI outputs idle (``axi_awvalid``, ``axi_wvalid``, ``axi_bready``
+       low), outstanding bursts are abandoned with the NoC. The write side
+       stops the writeback of the frame in progress (FRAME_DROPPED) and
+       empties the write buffer. Writeback starts again with the next frame
+       after the handshake; a frame starting before then is dropped.
+   * - ``rst_pix_n``
+     - ``pn_valid`` low, the panel FIFO is emptied. With the panel live,
+       ``bl_ready`` is low until the handshake completes. Writeback goes on.
+   * - ``rst_cfg_n``
+     - registers to their reset values, ``cfg_ack``, ``cfg_rdata`` and
+       ``cfg_irq`` low. Running frames keep their settings; a set already in
+       transfer is still applied. Events in transfer may be set after the
+       reset ends.
+
+All four together return the block to its reset state. Every control output
+(``bl_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
+``pn_valid``, ``cfg_ack``, ``cfg_irq``) is known and low from the first
+``clk`` edge of its domain with the reset asserted.
