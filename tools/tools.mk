@@ -2,6 +2,10 @@
 # The stock flow runs on laypnr, which takes OpenROAD's commands.
 OPENROAD_EXE ?= $(shell command -v laypnr)
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+# (about 120 ps of skew without it, 30 to 40 ps with it).
+export CTS_TOOL_ARGS ?= -max_skew 40
+
 # SYNTHESIS
 DESIGN_TOP ?= dipladenia_wb
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
