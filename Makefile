@@ -1,0 +1,130 @@
+DESIGN   = dipladenia_wb
+NETLIST   ?= build/synth/$(DESIGN).v
+FLOW_SDC  ?= build/synth/$(DESIGN).sdc
+SHIFT_SDC ?= build/synth/$(DESIGN)_shift.sdc
+
+# Tool choice and the synthesis rules.
+-include tools/tools.mk
+
+# LAYOUT FLOW
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/base
+REPORTS  = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/base
+LOGS     = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/base
+PLACED_DEF = $(abspath $(FLOW_WORK))/$(DESIGN).placed.def
+
+# The flow takes the netlist as it is and must not run its own synthesis,
+# so its first results are marked as up to date (-o).
+# The platform bars clock gates from every step, which leaves the tree
+# builder unable to size them (110 ps more clk_core insertion): its list
+# is given here without them, as only the command line overrides it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF*
+FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  NUM_CORES=$(FLOW_CORES) \
+  NETLIST=$(abspath $(NETLIST)) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
+
+# Pictures come from the open viewer, which reads the DEF.
+LAYOUT_VIEWER ?= openroad
+
+.PHONY: synth floorplan place cts route gds ci-flow flow-gate check-floorplan \
+        place-report final-report place-image test-check-floorplan test-flow-gate clean-flow
+
+synth: $(NETLIST)
+
+# A new netlist or SDC starts the layout over.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC)
+	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
+	mkdir -p $(RESULTS)
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(NETLIST) $@
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+
+place: $(RESULTS)/1_2_yosys.v
+	$(FLOW) place
+
+cts: $(RESULTS)/1_2_yosys.v
+	$(FLOW) cts
+
+route: $(RESULTS)/1_2_yosys.v
+	$(FLOW) route
+
+gds: $(RESULTS)/1_2_yosys.v
+	$(FLOW) finish
+
+# CONTINUOUS INTEGRATION
+# Through global and detailed placement, then the gate on constraints,
+# macros and supplies, which also writes the placed DEF for the early
+# sign-off and the floorplan check.
+ci-flow: $(RESULTS)/1_2_yosys.v
+	$(FLOW) place
+	$(MAKE) --no-print-directory flow-gate
+
+flow-gate: $(SHIFT_SDC)
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/flow_gate.tcl) RUN_LOG_NAME_STEM=3_3_flow_gate \
+	  GATE_SDC=$(abspath $(FLOW_SDC)) GATE_MODE_SDC=$(abspath $(SHIFT_SDC)) \
+	  GATE_DEF=$(PLACED_DEF) GATE_DAMAGE=$(GATE_DAMAGE)
+
+check-floorplan:
+	$(FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_3_check_floorplan \
+	  CHECK_DEF=$(PLACED_DEF) CHECK_START=$(REPORTS)/start_utilization.txt \
+	  CHECK_CHAINS=$(REPORTS)/scan_chains.txt CHECK_DAMAGE=$(CHECK_DAMAGE)
+
+# REPORTS
+# Timing by clock, area and congestion of the placed and of the final layout.
+place-report:
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=3_6_place_report \
+	  REPORT_STAGE=3_place
+
+final-report:
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=6_6_final_report \
+	  REPORT_STAGE=6_final
+
+place-image:
+	QT_QPA_PLATFORM=offscreen $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_VIEWER) run \
+	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=3_7_place_image \
+	  IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(REPORTS)/placed.png IMAGE_RESOLUTION=0.25
+
+# FAILURE CASES
+# Each case damages the placed design and names the faults that it must
+# raise ('# Expected:' lines); a target fails if a case passes or raises
+# another fault.
+GATE_CASES = $(wildcard tests/cases/flow_gate/*.tcl)
+CHECK_CASES = $(wildcard tests/cases/check_floorplan/*.tcl)
+
+define expect_faults
+	  sed -n 's/^# Expected: //p' $(1) | while read -r expected; do \
+	    grep -qF -- "$(2): FAIL" $(3) && grep -F -- "$(2): FAIL" $(3) | grep -qF -- "$$expected" \
+	      || { echo "NOT CAUGHT: $(1) ($$expected)"; exit 1; }; \
+	  done || exit 1; \
+	  echo "caught $(1): $$(grep -m1 -F -- '$(2): FAIL' $(3))"
+endef
+
+test-flow-gate:
+	@test -n "$(GATE_CASES)"
+	@for case in $(GATE_CASES); do \
+	  $(MAKE) --no-print-directory flow-gate GATE_DAMAGE=$(abspath $$case) \
+	    PLACED_DEF=$(abspath $(FLOW_WORK))/gate_case.def > $(LOGS)/gate_case.log 2>&1; \
+	  $(call expect_faults,$$case,flow gate,$(LOGS)/gate_case.log); \
+	done
+
+test-check-floorplan:
+	@test -n "$(CHECK_CASES)"
+	@for case in $(CHECK_CASES); do \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DAMAGE=$(abspath $$case) \
+	    > $(LOGS)/check_case.log 2>&1; \
+	  $(call expect_faults,$$case,check floorplan,$(LOGS)/check_case.log); \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/reports $(FLOW_WORK)/logs $(FLOW_WORK)/objects

@@ -1,0 +1,244 @@
+set block [ord::get_db_block]
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Tree nets above a clock pin, nearest first, up to the clock mux output.
+proc tree_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|CKBUF)} $master_name]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+# Clock buffers that drive nothing once their sinks have moved.
+proc remove_idle_buffers {nets} {
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_of $net]
+    if {$loads == 0 && $driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# The tree builder balances every sink alike, so the offsets are set after
+# it. A group gets a tree of its own from the clock mux output: its pins leave
+# the main tree for one new buffer beside the mux, and the tree builder
+# then builds the group's net alone. The group arrives early because its
+# tree is shallow.
+proc schedule_group {label sinks measured} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set before [mean_arrival $measured]
+  set root [lindex [tree_nets [lindex $sinks 0]] end]
+
+  set old_nets {}
+  set pins {}
+  foreach iterm $sinks {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $root
+    lappend pins [pin_of $iterm]
+  }
+  remove_idle_buffers [lsort -unique $old_nets]
+  set mux [[driver_of $root] getInst]
+  set location [list [expr {[lindex [$mux getLocation] 0] / double($dbu)}] [expr {[lindex [$mux getLocation] 1] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_CORE_BUF_LIST) 0] -load_pins $pins \
+    -location $location -buffer_name clock_$label -net_name clock_$label]
+  set group_net [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y]
+
+  set tool_args {}
+  if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    set tool_args $::env(CTS_TOOL_ARGS)
+  }
+  clock_tree_synthesis -clk_nets [[$group_net getNet] getName] \
+    -buf_list $::env(CTS_CORE_BUF_LIST) -sink_clustering_enable {*}$tool_args
+  estimate_parasitics -placement
+  puts [format "clock schedule: %s from %.1f to %.1f ps on a tree of its own" \
+    $label $before [mean_arrival $measured]]
+  return [$group_net getInst]
+}
+
+# DOMAIN MEAN
+# Over the clk_core flops.
+set flop_pins {}
+foreach cell [all_registers -clock clk_core -edge_triggered -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend flop_pins $clock_pin
+    }
+  }
+}
+if {[llength $flop_pins] == 0} {
+  error "clock schedule: no clk_core flops"
+}
+set mean [mean_arrival $flop_pins]
+puts [format "clock schedule: clk_core mean %.1f ps over %d flops" $mean [llength $flop_pins]]
+
+# BANK CLOCK PINS
+# 120 ps early, for the bank read into the drain FIFO write register. The
+# banks' clock gates move together; the arrival counts at the banks' pins.
+set gate_pins {}
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set bank_clock [$inst findITerm clk]
+  set gate [[driver_of [$bank_clock getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock schedule: [$inst getName] has no clock gate of its own"
+  }
+  lappend gate_pins [$gate findITerm CLK]
+  lappend bank_pins $bank_clock
+}
+set bank_buffer [schedule_group banks $gate_pins $bank_pins]
+
+# BLENDER PORT FLOPS
+# 140 ps early, for the bl_ready output budget, which counts from the pin.
+# These are the flops fed by the bl_ inputs through three gates at most
+# (port buffer, its repair copy and the reset gate), and the one that
+# drives bl_ready. Their early clock also spares hold buffers on the inputs,
+# whose least delay counts from the pin.
+proc flops_behind {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && ![$master isBlock] && ![regexp {^(DFF|ICG|DHL|DLL)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_behind [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_flops {}
+foreach bterm [$block getBTerms] {
+  if {[string match bl_* [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    lappend port_flops {*}[flops_behind [$bterm getNet] 3]
+  }
+}
+set net [[$block findBTerm bl_ready] getNet]
+for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    lappend port_flops $inst
+    break
+  }
+  if {![regexp {^(BUF|HB|INV)} $master_name]} {
+    break
+  }
+  set net [[$inst findITerm A] getNet]
+}
+set port_pins {}
+foreach inst [lsort -unique $port_flops] {
+  lappend port_pins [$inst findITerm CLK]
+}
+puts "clock schedule: [llength $port_pins] blender port flops"
+if {[llength $port_pins] == 0} {
+  error "clock schedule: no blender port flops"
+}
+set port_buffer [schedule_group blender_ports $port_pins $port_pins]
+
+# MAIN TREE DELAY
+# The group trees are shallow but start at the west edge, so the main tree
+# is held back by buffers at its root, while its mean stays within the
+# planned 280 ps, until the groups come near their offsets.
+set main_pins {}
+foreach pin $flop_pins {
+  if {[lsearch -exact $port_pins $pin] < 0} {
+    lappend main_pins $pin
+  }
+}
+set root [lindex [tree_nets [lindex $main_pins 0]] end]
+set mux [[driver_of $root] getInst]
+set dbu [$block getDbUnitsPerMicron]
+set mux_location [list [expr {[lindex [$mux getLocation] 0] / double($dbu)}] [expr {[lindex [$mux getLocation] 1] / double($dbu)}]]
+set plans [list banks $bank_pins 120.0 blender_ports $port_pins 140.0]
+for {set step 0} {$step < 4} {incr step} {
+  set mean [mean_arrival $main_pins]
+  set short 0.0
+  foreach {label pins plan} $plans {
+    set short [expr {max($short, $plan - ($mean - [mean_arrival $pins]))}]
+  }
+  if {$short < 10.0 || $mean + 20.0 > 280.0} {
+    break
+  }
+  set loads {}
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $bank_buffer && $inst ne $port_buffer} {
+      lappend loads [pin_of $iterm]
+    }
+  }
+  insert_buffer -buffer_cell [lindex $::env(CTS_CORE_BUF_LIST) 0] -load_pins $loads \
+    -location $mux_location -buffer_name clock_main_delay -net_name clock_main_delay
+  estimate_parasitics -placement
+}
+
+# PLAN AGAINST ACHIEVED
+set mean [mean_arrival $main_pins]
+puts [format "clock schedule: clk_core mean %.1f ps over %d flops, %d delay buffers" $mean [llength $main_pins] $step]
+foreach {label pins plan} $plans {
+  puts [format "clock schedule: %-14s planned %5.1f ps early, achieved %5.1f" $label $plan [expr {$mean - [mean_arrival $pins]}]]
+}
