@@ -4,8 +4,8 @@ Dipladenia-WB interface
 Dipladenia-WB takes two blended pixels per ``clk_core`` cycle, converts and
 packs them, and writes them to memory over an AXI4 write master, while the
 same beats go on to the panel. This note gives what is seen at the ports and
-in the registers, which is what the testbench checks. The internal plan is
-in the block plan (``plan.rst``).
+in the registers, which is what the testbench checks. The internal design is
+in the Dipladenia-WB block plan.
 
 Ports
 -----
@@ -50,7 +50,8 @@ Ports
      - ``clk_core``
      - first beat of a frame, last beat of a line
    * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
-     - 
+     - out; ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid``,
+       ``axi_bresp`` in
      - ``clk_fab``
      - AXI4 write channels, 40-bit address, 256-bit data, 6-bit ID
    * - ``pn_valid``, ``pn_ready``
@@ -154,9 +155,12 @@ beats that follow the crossing beat, and let at least one burst (linear) or
 one tile (tile order) complete before the count can fall below the
 threshold.
 
-The block also holds ``bl_ready`` low, with the panel off, while a frame
-with another width, order or bits per pixel waits for the buffer to empty
-(see Write buffer), and while the frame queue is full.
+The write buffer keeps the settings of up to four frames that have data in
+it (the frame queue). A frame whose width, order or bits per pixel differ
+from those of the frame before it must wait until the buffer is empty, since
+the free count restarts only then. With the panel off, the block holds
+``bl_ready`` low while such a frame waits and while the frame queue has no
+room for another frame, so no beat is lost.
 
 Drop
 ~~~~
@@ -218,7 +222,7 @@ little-endian, and pixel ``i`` of a line lies at byte ``i * bpp / 8``.
      - 32
      - ``{8'hFF, y0[9:2], y1[9:2], y2[9:2]}``
    * - 1
-     - ARGB2101010
+     - RGB101010 (ARGB2101010)
      - 32
      - ``{2'b11, y0, y1, y2}``
    * - 2
@@ -286,7 +290,7 @@ AXI4 write master
    * - ``axi_bready``
      - high except in reset
 
-- At most ``OUTSTANDING`` (32) bursts are outstanding, from the AW handshake
+- At most ``OUTSTANDING`` (48) bursts are outstanding, from the AW handshake
   to the B handshake. An ID is used again only after its B response.
 - W beats follow AW order. The first W beat of a burst is not presented
   before the cycle in which that burst's ``axi_awvalid`` is first high.
@@ -459,8 +463,9 @@ Concurrent requests
    * - AXI error response on a dropped frame
      - both AXI_ERROR and FRAME_DROPPED are set; FRAME_DONE is not
    * - ``rst_cfg_n`` during an access
-     - ``cfg_ack`` is low at once; the access may or may not have taken
-       effect; the master starts again with ``cfg_req`` low
+     - ``cfg_ack`` is low from the first ``clk_cfg`` edge with the reset
+       asserted; the access may or may not have taken effect; the master
+       starts again with ``cfg_req`` low
 
 Resets
 ------
@@ -495,11 +500,13 @@ logic behind it is in reset.
        ``bl_ready`` is low until the handshake completes. Writeback goes on.
    * - ``rst_cfg_n``
      - registers to their reset values, ``cfg_ack``, ``cfg_rdata`` and
-       ``cfg_irq`` low. Running frames keep their settings; a set already in
-       transfer is still applied. Events in transfer may be set after the
-       reset ends.
+       ``cfg_irq`` low, UPDATE_PENDING 0. Running frames keep their settings.
+       A set that ``clk_core`` has already copied into its pending bank (two
+       ``clk_core`` edges after the UPDATE write reaches it) is still applied
+       at the next frame start; a reset before that loses the set. Events in
+       transfer may be set after the reset ends.
 
 All four together return the block to its reset state. Every control output
 (``bl_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
 ``pn_valid``, ``cfg_ack``, ``cfg_irq``) is known and low from the first
-``clk`` edge of its domain with the reset asserted.
+clock edge of its domain with the reset asserted.

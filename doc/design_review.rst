@@ -1,0 +1,155 @@
+Dipladenia-WB design review
+===========================
+
+The block plan was reviewed against the requirements before design work
+began, by reviewers who had no part in it. Each finding below was shown
+with a concrete failing case, and the plan carries all the fixes. Cases S1 to
+S5 came up later and are settled in *Dipladenia-WB interface*.
+
+Bench runs are named by their plusargs. A name marked (tbc) is a test of
+the bench that is not yet in the bench's run list, and is to be confirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Tile order. The free count covered all 2,048 words while the
+       in-place layout uses ``16 T``, so it overstated free space by 128
+       words at 1,920 pixels and 1,984 at 64. A write latency of 1 to 2 us,
+       or a short AW/W stall at 64 pixels, let the writer overwrite
+       undrained tiles with ready high and no drop flagged.
+     - high
+     - The count starts at ``16 T`` words in tile order. A change of width
+       or order waits for the buffer to empty.
+     - bench run ``test=axi_errors`` (tbc): tile order at 1.0 us latency
+       and with B stalls at 64, 640 and 1,920 pixels, panel off and live
+   * - R2
+     - Tile fixed point. ``n s mod (N - 1)`` maps segment ``N - 1`` to
+       address 0, over the next band's first segment, so the last 16
+       pixels of every fourth line landed in the wrong tile.
+     - high
+     - Segment ``N - 1`` stays at ``N - 1`` in the writer and drain
+       sequences.
+     - bench run ``test=formats`` (tbc): multi-band tile frames at 1,920
+       and 64 pixels, word for word against the model
+   * - R3
+     - Settings switch. A set written over several register writes could
+       be taken half written at a frame start, and the first beat of a
+       frame arrived while the last frame's beats and up to 81 of its tiles
+       were still inside, which then took the new base, matrix or format.
+     - high
+     - UPDATE register and handshake into a pending bank. Settings travel
+       with the frame through each stage, and the drain keeps its own copy
+       of each frame's drain settings (a frame queue since S5).
+     - bench run ``test=settings`` (tbc): frames alternating base, matrix
+       and format in both orders, UPDATE racing the frame start, and
+       ``test=registers`` (tbc): UPDATE_PENDING read back
+   * - R4
+     - ``rst_core_n`` alone during a burst. The drain FIFO's read side
+       cleared with beats still owed to an issued AW, so W hung and each
+       later burst was shifted by the missing beats.
+     - high
+     - Clear by handshake. AW is issued only once all of a burst's beats
+       are in the drain FIFO, and the AXI side finishes issued bursts and
+       their responses before it clears.
+     - bench run ``test=reset_sweep`` (tbc): ``rst_core_n`` at each beat
+       of a burst and each cycle of a pointer crossing, W count and WLAST
+       checked, next frame correct
+   * - R5
+     - Drop with the panel live. Words reserved by an open segment were
+       never returned, and after several hundred drops the idle count stayed
+       below the threshold, so with the panel off ``bl_ready`` never rose.
+     - high
+     - On a drop the open segment is closed, its words returned, and the
+       ring moves to the next segment boundary.
+     - bench run ``test=drops`` (tbc): repeated drops in both orders, then the
+       idle count at full space and a panel-off frame completes
+   * - R6
+     - ``bl_ready`` budget. 285 ps after derate leaves 175 ps of insertion
+       at the port flops. An LVT tree with the mux in series has a mean
+       near 340 ps, and the 150 ps offset cap left them at 190 ps.
+     - high
+     - SLVT ``clk_core`` tree with the mux beside the pin, mean planned at
+       280 ps or less, port flops about 140 ps early.
+     - routed timing of ``bl_ready`` at SS in sign-off, and the clock-plan
+       script's latency of the port group against its plan
+   * - R7
+     - Count range. Free words minus threshold did not fit 12 bits signed.
+       A threshold of 0 held ready low at idle, and one above 2,048
+       wrapped and overran the buffer.
+     - medium
+     - Threshold stored as 1 to 2,048, count rebased when it changes.
+     - bench run ``test=threshold`` (tbc): thresholds at 1 and 2,048 and
+       writes outside the range, with the 4-cycle ready assertion
+   * - R8
+     - Macro power for IR. The added macro power comes on top of the
+       Liberty power of 1.345 pJ a clock edge, about 86 mW with free-running
+       macro clocks against the 39.5 mW assumed.
+     - medium
+     - Bank clocks gated by access, regfile sides by their enables. The
+       grid is sized for Liberty power plus the adder.
+     - sign-off power and IR drop, with both parts of macro power reported
+   * - R9
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells, three
+       times the planned size.
+     - medium
+     - None. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The planned 50,000
+       placed cells are held by ``OUTSTANDING`` and our cell count.
+     - first synthesis and placed cell counts against 50,000, recorded with
+       the runs
+   * - R10
+     - The bank pin edge was stated as a short edge, while the pins run
+       along the 84 um edge.
+     - low
+     - Text corrected. The mirrored pair row already assumed the long
+       edge.
+     - floorplan check in CI: macro orientation and pin edge facing the
+       channel
+   * - S1
+     - The free count was reloaded at each frame start while the previous
+       frame was still in the buffer, so the new frame could overwrite it.
+     - high
+     - The count is carried across frames. A layout change waits for an
+       empty buffer, or drops the frame with the panel live.
+     - bench run ``test=tile_change`` (tbc): back-to-back tile frames at
+       1,920 pixels with AXI stalls and blender pauses, and a width or
+       order change, panel off and live
+   * - S2
+     - A drop in tile order left incomplete tiles in the buffer and broke
+       the in-place sequence for the next frame.
+     - high
+     - Complete tiles are drained, the partial band is discarded and the
+       tile layout restarts from an empty buffer. A frame that starts
+       before that is dropped.
+     - bench run ``test=drops`` (tbc): a mid-band drop in tile order, then a
+       frame of the same width written correctly
+   * - S3
+     - Legal thresholds could hang the block (no burst or tile could
+       complete) or lose pixels (no room left for the skid).
+     - high
+     - Effective threshold clamped at each frame's first beat to at least
+       3 words and at most 2,032 (linear) or ``4 T - 4`` (tile).
+     - bench run ``test=threshold`` (tbc): 500 in tile order at 1,920
+       pixels, above 64 at 64 pixels, 2,048 in linear order, and 1
+   * - S4
+     - A lone ``rst_cfg_n`` or ``rst_core_n`` returned a toggle to 0, which
+       the other side took as a settings update or as events.
+     - high
+     - Level request and acknowledge handshakes for settings and events,
+       with a held transfer copy.
+     - bench run ``test=registers`` (tbc): each of the two resets alone
+       after one UPDATE, with no false update and no false event
+   * - S5
+     - Short frames waiting in the buffer were written to a later frame's
+       base.
+     - high
+     - A frame queue of drain settings, taken at each frame's first beat.
+     - bench run ``test=settings`` (tbc): short linear RGB565 frames,
+       each with its own UPDATE and base, while AXI stalls
