@@ -74,63 +74,8 @@ loses both this offset and the port group's 140 ps.
 Achieved latency
 ----------------
 
-The tables in this section are generated from the routed layout by the
-clock-plan script, which replaces them in full at each run.
+The tables below are generated from the routed layout by the clock-plan
+script (``scripts/clock_plan_table.tcl``), which writes them anew at each
+run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - mean insertion
-     - skew outside groups
-     - clock slew
-   * - ``clk_core``
-     - not measured
-     - not measured
-     - not measured
-   * - ``clk_fab``
-     - not measured
-     - not measured
-     - not measured
-   * - ``clk_pix``
-     - not measured
-     - not measured
-     - not measured
-   * - ``clk_cfg``
-     - not measured
-     - not measured
-     - not measured
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - planned offset
-     - achieved offset
-     - difference
-     - within 20 ps
-   * - bank clocks
-     - -120 ps
-     - not measured
-     -
-     -
-   * - blender port flops
-     - -140 ps
-     - not measured
-     -
-     -
-   * - occupancy loop
-     - not set
-     - not measured
-     -
-     -
-
-.. list-table::
-   :header-rows: 1
-
-   * - hold buffers
-     - area
-     - share of standard-cell area
-   * - routed layout
-     - not measured
-     - not measured (at most 10%)
+.. include:: clock_plan_table.rst

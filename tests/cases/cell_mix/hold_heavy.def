@@ -1,0 +1,67 @@
+# Thirty hold buffers beside ten flops.
+# Expected: cell mix: FAIL hold buffers are 32.
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN dipladenia_wb ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 9720 6480 ) ;
+ROW ROW_0 asap7sc7p5t 2160 2160 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 2700 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 2160 2970 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 2160 3240 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 2160 3510 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 2160 3780 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 2160 4050 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_8 asap7sc7p5t 2160 4320 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_9 asap7sc7p5t 2160 4590 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_10 asap7sc7p5t 2160 4860 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_11 asap7sc7p5t 2160 5130 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_12 asap7sc7p5t 2160 5400 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_13 asap7sc7p5t 2160 5670 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_14 asap7sc7p5t 2160 5940 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_15 asap7sc7p5t 2160 6210 FS DO 100 BY 1 STEP 54 0 ;
+COMPONENTS 40 ;
+    - flop_0 SDFHx4_ASAP7_75t_L + PLACED ( 2160 2160 ) N ;
+    - flop_1 SDFHx4_ASAP7_75t_L + PLACED ( 3888 2160 ) N ;
+    - flop_2 SDFHx4_ASAP7_75t_L + PLACED ( 5616 2160 ) N ;
+    - flop_3 SDFHx4_ASAP7_75t_L + PLACED ( 2160 2430 ) FS ;
+    - flop_4 SDFHx4_ASAP7_75t_L + PLACED ( 3888 2430 ) FS ;
+    - flop_5 SDFHx4_ASAP7_75t_L + PLACED ( 5616 2430 ) FS ;
+    - flop_6 SDFHx4_ASAP7_75t_L + PLACED ( 2160 2700 ) N ;
+    - flop_7 SDFHx4_ASAP7_75t_L + PLACED ( 3888 2700 ) N ;
+    - flop_8 SDFHx4_ASAP7_75t_L + PLACED ( 5616 2700 ) N ;
+    - flop_9 SDFHx4_ASAP7_75t_L + PLACED ( 2160 2970 ) FS ;
+    - hold1 BUFx2_ASAP7_75t_L + PLACED ( 3888 2970 ) FS ;
+    - hold2 BUFx2_ASAP7_75t_L + PLACED ( 5616 2970 ) FS ;
+    - hold3 BUFx2_ASAP7_75t_L + PLACED ( 2160 3240 ) N ;
+    - hold4 BUFx2_ASAP7_75t_L + PLACED ( 3888 3240 ) N ;
+    - hold5 BUFx2_ASAP7_75t_L + PLACED ( 5616 3240 ) N ;
+    - hold6 BUFx2_ASAP7_75t_L + PLACED ( 2160 3510 ) FS ;
+    - hold7 BUFx2_ASAP7_75t_L + PLACED ( 3888 3510 ) FS ;
+    - hold8 BUFx2_ASAP7_75t_L + PLACED ( 5616 3510 ) FS ;
+    - hold9 BUFx2_ASAP7_75t_L + PLACED ( 2160 3780 ) N ;
+    - hold10 BUFx2_ASAP7_75t_L + PLACED ( 3888 3780 ) N ;
+    - hold11 BUFx2_ASAP7_75t_L + PLACED ( 5616 3780 ) N ;
+    - hold12 BUFx2_ASAP7_75t_L + PLACED ( 2160 4050 ) FS ;
+    - hold13 BUFx2_ASAP7_75t_L + PLACED ( 3888 4050 ) FS ;
+    - hold14 BUFx2_ASAP7_75t_L + PLACED ( 5616 4050 ) FS ;
+    - hold15 BUFx2_ASAP7_75t_L + PLACED ( 2160 4320 ) N ;
+    - hold16 BUFx2_ASAP7_75t_L + PLACED ( 3888 4320 ) N ;
+    - hold17 BUFx2_ASAP7_75t_L + PLACED ( 5616 4320 ) N ;
+    - hold18 BUFx2_ASAP7_75t_L + PLACED ( 2160 4590 ) FS ;
+    - hold19 BUFx2_ASAP7_75t_L + PLACED ( 3888 4590 ) FS ;
+    - hold20 BUFx2_ASAP7_75t_L + PLACED ( 5616 4590 ) FS ;
+    - hold21 BUFx2_ASAP7_75t_L + PLACED ( 2160 4860 ) N ;
+    - hold22 BUFx2_ASAP7_75t_L + PLACED ( 3888 4860 ) N ;
+    - hold23 BUFx2_ASAP7_75t_L + PLACED ( 5616 4860 ) N ;
+    - hold24 BUFx2_ASAP7_75t_L + PLACED ( 2160 5130 ) FS ;
+    - hold25 BUFx2_ASAP7_75t_L + PLACED ( 3888 5130 ) FS ;
+    - hold26 BUFx2_ASAP7_75t_L + PLACED ( 5616 5130 ) FS ;
+    - hold27 BUFx2_ASAP7_75t_L + PLACED ( 2160 5400 ) N ;
+    - hold28 BUFx2_ASAP7_75t_L + PLACED ( 3888 5400 ) N ;
+    - hold29 BUFx2_ASAP7_75t_L + PLACED ( 5616 5400 ) N ;
+    - hold30 BUFx2_ASAP7_75t_L + PLACED ( 2160 5670 ) FS ;
+END COMPONENTS
+END DESIGN
