@@ -72,7 +72,6 @@ module axi_master_tb;
   logic         frame_done;
   logic         axi_error;
   logic         frame_dropped;
-  logic [39:0]  error_addr;
 
   axi_write_master dut (.*);
 
@@ -288,7 +287,7 @@ module axi_master_tb;
   int        response_total = 0;
   int        error_total = 0;
   int        frames_complete = 0;
-  logic [39:0] error_address[$];
+  int        errors_unreported = 0;
 
   // A stray response carries an ID that is not open (or beyond OUTSTANDING) and must change nothing.
   bit stray_q = 1'b0;
@@ -304,7 +303,7 @@ module axi_master_tb;
       open_count--;
       response_total++;
       if (r.resp != 0) begin
-        error_address.push_back({burst_descriptor[r.burst].addr, 8'h00});
+        errors_unreported++;
       end
       frame_responses[frame_of[r.burst]]++;
       if (frame_responses[frame_of[r.burst]] == frame_bursts[frame_of[r.burst]]) begin
@@ -378,9 +377,9 @@ module axi_master_tb;
     end
     if (axi_error) begin
       error_events++;
-      check(error_address.size() > 0, "axi_error without an error response");
-      if (error_address.size() > 0) begin
-        check(error_addr == error_address.pop_front(), "error_addr is not the failing burst's address");
+      check(errors_unreported > 0, "axi_error without an error response");
+      if (errors_unreported > 0) begin
+        errors_unreported--;
       end
     end
     if (frame_dropped) begin
@@ -540,7 +539,7 @@ module axi_master_tb;
     response_total = 0;
     error_total = 0;
     frames_complete = 0;
-    error_address.delete();
+    errors_unreported = 0;
     stray_q = 1'b0;
     done_total = 0;
     error_events = 0;

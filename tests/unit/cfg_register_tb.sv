@@ -190,8 +190,8 @@ module cfg_register_tb;
         enable_model = cfg_wdata[3:0];
       end
 
-      // events for the next cycle: the write cycle follows the edge that registers req
-      if (event_at_write && cfg_req && !dut.req_q) begin
+      // events for the next cycle: the write cycle follows the edge at which req has aged two cycles
+      if (event_at_write && dut.req_age[0] && !dut.req_age[1]) begin
         event_set <= planned_events;
         event_at_write = 1'b0;
       end else if (!event_at_write && $urandom_range(0, 99) < 3) begin
@@ -348,7 +348,7 @@ module cfg_register_tb;
     cfg_req = 1'b1;
     cfg_write = 1'b0;
     cfg_addr = 16'h0000;
-    repeat (3) @(posedge clk);
+    repeat (5) @(posedge clk);
     #1;
     check(cfg_ack && cfg_rdata == 32'h0000_0033, "read before the reset");
     #(PERIOD / 4);

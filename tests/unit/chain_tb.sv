@@ -78,6 +78,8 @@ module chain_tb
     .pf_wr_en         (pf_wr_en),
     .pf_wr_data       (pf_wr_data),
     .pf_room          (1'b1),
+    .drain_clearing   (1'b0),
+    .panel_clearing   (1'b0),
     .geometry_error   (geometry_error)
   );
 

@@ -30,6 +30,8 @@ module input_tb
   logic        pf_wr_en;
   logic [63:0] pf_wr_data;
   logic        pf_room = 1'b1;
+  logic        drain_clearing = 1'b1;
+  logic        panel_clearing = 1'b1;
   logic        geometry_error;
 
   pixel_input u_input (
@@ -55,6 +57,8 @@ module input_tb
     .pf_wr_en         (pf_wr_en),
     .pf_wr_data       (pf_wr_data),
     .pf_room          (pf_room),
+    .drain_clearing   (drain_clearing),
+    .panel_clearing   (panel_clearing),
     .geometry_error   (geometry_error)
   );
 
@@ -176,6 +180,13 @@ module input_tb
   int      valid_percent = 100;
   int      room_percent = 100;
   int      pending_percent = 50;
+  int      clear_percent = 1;              // a clear started from the far side, in any cycle
+
+  // Cycles left of each clear handshake. The clears that a reset starts run for
+  // reset_clear_cycles, or for a random time below 40 cycles when that is negative.
+  int      drain_clear_left;
+  int      panel_clear_left;
+  int      reset_clear_cycles[2] = '{-1, -1};
 
   function automatic settings_t random_settings();
     settings_t settings;
@@ -231,6 +242,8 @@ module input_tb
   int        cycles;
   int        takes_seen;
   logic      take_on_edge;                 // pending_take was high before the last edge
+  logic [1:0] model_recovering;            // panel FIFO and drain link clears of the last reset
+  int        recovery_cycles;
 
   task automatic check_outputs();
     beat_t expected;
@@ -280,6 +293,11 @@ module input_tb
       ready_known = 1'b0;
       take_on_edge = 1'b0;
       frame_output_settings = reset_settings;
+      model_recovering = 2'b11;
+      drain_clear_left = (reset_clear_cycles[0] < 0) ? $urandom_range(1, 40) : reset_clear_cycles[0];
+      panel_clear_left = (reset_clear_cycles[1] < 0) ? $urandom_range(1, 40) : reset_clear_cycles[1];
+      drain_clearing = 1'b1;
+      panel_clearing = 1'b1;
       if (reset_seen && bl_ready !== 1'b0) begin
         errors++;
         $display("FAIL bl_ready high in reset at cycle %0d", cycles);
@@ -300,6 +318,13 @@ module input_tb
         errors++;
         $display("FAIL bl_ready %b expected %b at cycle %0d", bl_ready, expected_ready, cycles);
       end
+      if (pf_wr_en && model_recovering[1]) begin
+        errors++;
+        $display("FAIL panel FIFO written during its clear after reset at cycle %0d", cycles);
+      end
+      if (model_recovering != 2'b00) begin
+        recovery_cycles++;
+      end
 
       // New inputs for the next edge.
       if (take_on_edge) begin
@@ -311,6 +336,18 @@ module input_tb
       end
       pf_room = ($urandom_range(0, 99) < room_percent);
       wb_room = ($urandom_range(0, 99) < room_percent);
+      if (drain_clear_left > 0) begin
+        drain_clear_left--;
+      end else if ($urandom_range(0, 99) < clear_percent) begin
+        drain_clear_left = $urandom_range(1, 30);
+      end
+      if (panel_clear_left > 0) begin
+        panel_clear_left--;
+      end else if ($urandom_range(0, 99) < clear_percent) begin
+        panel_clear_left = $urandom_range(1, 30);
+      end
+      drain_clearing = (drain_clear_left > 0);
+      panel_clearing = (panel_clear_left > 0);
       if (source.size() > 0 && $urandom_range(0, 99) < valid_percent) begin
         bl_valid = 1'b1;
         bl_pixel = source[0].pixel;
@@ -344,7 +381,8 @@ module input_tb
         expected_beats.push_back('0);
       end
       take_on_edge = pending_take;
-      expected_ready = model_ready(model_settings, pf_room, wb_room);
+      expected_ready = (model_recovering == 2'b00) && model_ready(model_settings, pf_room, wb_room);
+      model_recovering = model_recovering & {panel_clearing, drain_clearing};
       ready_known = 1'b1;
 
       accepted = bl_valid && bl_ready;
@@ -391,6 +429,7 @@ module input_tb
   endtask
 
   initial begin
+    settings_t waiting_set;
     reset_settings = '0;
     reset_settings.width16 = 7'd120;
     reset_settings.height = 12'd1080;
@@ -434,10 +473,30 @@ module input_tb
     room_percent = 100;
     matched_frames(50, 20);
 
+    // Reset with a waiting set that enables the panel and a frame at the port, while the
+    // clears that the reset starts run long, first the drain link and then the panel FIFO.
+    clear_percent = 0;
+    pending_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      reset_clear_cycles = (round == 0) ? '{60, 25} : '{25, 60};
+      #3 rst_n = 1'b0;
+      repeat (4) @(negedge clk);
+      waiting_set = random_settings();
+      waiting_set.panel_enable = 1'b1;
+      pending_settings = waiting_set;
+      pending_valid = 1'b1;
+      queue_frame(waiting_set.width16, waiting_set.height, 0, 0);
+      #3 rst_n = 1'b1;
+      while (source.size() > 0) begin
+        @(negedge clk);
+      end
+      repeat (3) @(negedge clk);
+    end
+
     repeat (5) @(negedge clk);
-    $display("input: %0d beats, %0d frames done, %0d cut, %0d stray beats, %0d sets taken",
-             beats_checked, frames_done, frames_cut, stray_beats, sets_taken);
-    if (errors == 0 && frames_done > 100 && frames_cut > 100 && takes_seen == sets_taken) begin
+    $display("input: %0d beats, %0d frames done, %0d cut, %0d stray beats, %0d sets taken, %0d cycles held after resets",
+             beats_checked, frames_done, frames_cut, stray_beats, sets_taken, recovery_cycles);
+    if (errors == 0 && frames_done > 100 && frames_cut > 100 && takes_seen == sets_taken && recovery_cycles > 120) begin
       $display("input: PASS");
     end else begin
       $display("input: FAIL (%0d errors)", errors);
