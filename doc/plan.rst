@@ -175,7 +175,7 @@ Units
      - AW issue, W stream, B handling
    * - ``burst_tracker``
      - ``clk_fab``
-     - ``OUTSTANDING`` entries of valid, frame tag and burst address, AWID
+     - ``OUTSTANDING`` entries of valid and frame tag, AWID
        allocation, error and frame completion
    * - ``panel_fifo``
      - ``clk_core`` to ``clk_pix``
