@@ -6,6 +6,9 @@ SHIFT_SDC ?= build/synth/$(DESIGN)_shift.sdc
 # Tool choice and the synthesis rules.
 -include tools/tools.mk
 
+# Own checks beside the sign-off command.
+-include scripts/scripts.mk
+
 # LAYOUT FLOW
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
@@ -34,8 +37,8 @@ FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 # Pictures come from the open viewer, which reads the DEF.
 LAYOUT_VIEWER ?= openroad
 
-.PHONY: synth floorplan place cts route gds ci-flow flow-gate check-floorplan \
-        place-report final-report place-image test-check-floorplan test-flow-gate clean-flow
+.PHONY: synth floorplan place cts route gds eco handoff ci-flow flow-gate check-floorplan \
+        place-report final-report eco-report place-image test-check-floorplan test-flow-gate clean-flow
 
 synth: $(NETLIST)
 
@@ -61,6 +64,41 @@ route: $(RESULTS)/1_2_yosys.v
 
 gds: $(RESULTS)/1_2_yosys.v
 	$(FLOW) finish
+
+# ECO
+# The routed layout is repaired once more with both modes timed together, as
+# a variant of the flow whose final report and GDS come from the usual steps.
+# Sign-off and the hand-off read this variant.
+ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/eco
+eco: $(SHIFT_SDC)
+	test -f $(RESULTS)/6_final.odb
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_1_eco \
+	  ECO_START=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC)) SCAN_RECORD_DIR=$(REPORTS)
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# HAND-OFF VIEWS
+# Each corner's timing view and parasitics are written in a session that holds
+# only that corner's libraries, from constraints without the port driving
+# cells, which the integrating level supplies itself.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = slow typical fast
+handoff: $(SHIFT_SDC)
+	test -f $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) \
+	    RUN_LOG_NAME_STEM=8_handoff_$$corner CORNERS=$$corner HANDOFF_CORNER=$$corner \
+	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN)_views.sdc \
+	    || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FLOW_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	ls -l $(HANDOFF_DIR)
 
 # CONTINUOUS INTEGRATION
 # Through global and detailed placement, then the gate on constraints,
@@ -89,6 +127,10 @@ place-report:
 final-report:
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=6_6_final_report \
 	  REPORT_STAGE=6_final
+
+eco-report:
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
+	  RUN_LOG_NAME_STEM=7_2_eco_report REPORT_STAGE=6_final
 
 place-image:
 	QT_QPA_PLATFORM=offscreen $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_VIEWER) run \

@@ -1,3 +1,4 @@
+source $::env(FLOW_CONFIG_DIR)clock_plan.tcl
 set block [ord::get_db_block]
 
 proc pin_of {iterm} {
@@ -69,7 +70,7 @@ proc remove_idle_buffers {nets} {
 # the main tree for one new buffer beside the mux, and the tree builder
 # then builds the group's net alone. The group arrives early because its
 # tree is shallow.
-proc schedule_group {label sinks measured} {
+proc schedule_group {label sinks measured {tree_args {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set before [mean_arrival $measured]
   set root [lindex [tree_nets [lindex $sinks 0]] end]
@@ -94,11 +95,18 @@ proc schedule_group {label sinks measured} {
     set tool_args $::env(CTS_TOOL_ARGS)
   }
   clock_tree_synthesis -clk_nets [[$group_net getNet] getName] \
-    -buf_list $::env(CTS_CORE_BUF_LIST) -sink_clustering_enable {*}$tool_args
+    -buf_list $::env(CTS_CORE_BUF_LIST) -sink_clustering_enable {*}$tool_args {*}$tree_args
   estimate_parasitics -placement
   puts [format "clock schedule: %s from %.1f to %.1f ps on a tree of its own" \
     $label $before [mean_arrival $measured]]
   return [$group_net getInst]
+}
+
+# Only these two groups are built here.
+dict for {label entry} $clock_plan {
+  if {[lsearch -exact {banks blender_ports} $label] < 0 && [dict get $entry offset] != 0} {
+    error "clock schedule: group $label has an offset in the plan but no tree of its own"
+  }
 }
 
 # DOMAIN MEAN
@@ -120,8 +128,7 @@ set mean [mean_arrival $flop_pins]
 puts [format "clock schedule: clk_core mean %.1f ps over %d flops" $mean [llength $flop_pins]]
 
 # BANK CLOCK PINS
-# 120 ps early, for the bank read into the drain FIFO write register. The
-# banks' clock gates move together; the arrival counts at the banks' pins.
+# The banks' clock gates move together, and the arrival counts at the banks' pins.
 set gate_pins {}
 set bank_pins {}
 foreach inst [$block getInsts] {
@@ -139,11 +146,9 @@ foreach inst [$block getInsts] {
 set bank_buffer [schedule_group banks $gate_pins $bank_pins]
 
 # BLENDER PORT FLOPS
-# 140 ps early, for the bl_ready output budget, which counts from the pin.
-# These are the flops fed by the bl_ inputs through three gates at most
-# (port buffer, its repair copy and the reset gate), and the one that
-# drives bl_ready. Their early clock also spares hold buffers on the inputs,
-# whose least delay counts from the pin.
+# The flops fed by the bl_ inputs through three gates at most (port buffer,
+# its repair copy and the reset gate), and the one that drives bl_ready
+# through buffers, inverters and the scan shift mux.
 proc flops_behind {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -174,7 +179,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set net [[$block findBTerm bl_ready] getNet]
-for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
     break
@@ -184,6 +189,10 @@ for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
   if {[string match SDFH* $master_name]} {
     lappend port_flops $inst
     break
+  }
+  if {[$inst getName] eq "bl_ready_shift_mux"} {
+    set net [[$inst findITerm A1] getNet]
+    continue
   }
   if {![regexp {^(BUF|HB|INV)} $master_name]} {
     break
@@ -198,12 +207,27 @@ puts "clock schedule: [llength $port_pins] blender port flops"
 if {[llength $port_pins] == 0} {
   error "clock schedule: no blender port flops"
 }
-set port_buffer [schedule_group blender_ports $port_pins $port_pins]
+# The port flops lie in a strip along the west edge, and two leaf clusters
+# keep their tree to two levels, which is what lets them arrive 140 ps early.
+set port_buffer [schedule_group blender_ports $port_pins $port_pins \
+  {-sink_clustering_size 32 -sink_clustering_max_diameter 100}]
 
-# MAIN TREE DELAY
-# The group trees are shallow but start at the west edge, so the main tree
-# is held back by buffers at its root, while its mean stays within the
-# planned 280 ps, until the groups come near their offsets.
+# GROUP RECORD
+# One line a sink, for the clock plan report.
+set record [open $::env(REPORTS_DIR)/clock_groups.txt w]
+puts $record "# group pin"
+foreach {label pins} [list banks $bank_pins blender_ports $port_pins] {
+  foreach iterm $pins {
+    puts $record "$label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+close $record
+
+# OFFSETS
+# The group trees are shallow, so a group that comes out too early gets a
+# buffer below its own root, and one that is not early enough holds the main
+# tree back by a buffer at the clock mux output. Each step moves by about
+# 20 ps, and 10 ps of error is left for routing.
 set main_pins {}
 foreach pin $flop_pins {
   if {[lsearch -exact $port_pins $pin] < 0} {
@@ -213,32 +237,63 @@ foreach pin $flop_pins {
 set root [lindex [tree_nets [lindex $main_pins 0]] end]
 set mux [[driver_of $root] getInst]
 set dbu [$block getDbUnitsPerMicron]
-set mux_location [list [expr {[lindex [$mux getLocation] 0] / double($dbu)}] [expr {[lindex [$mux getLocation] 1] / double($dbu)}]]
-set plans [list banks $bank_pins 120.0 blender_ports $port_pins 140.0]
-for {set step 0} {$step < 4} {incr step} {
+proc location_of {inst dbu} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set groups [list banks $bank_pins $bank_buffer blender_ports $port_pins $port_buffer]
+set tolerance 10.0
+set main_limit 280.0
+set delay_cell [lindex $::env(CTS_CORE_BUF_LIST) 0]
+for {set step 0} {$step < 8} {incr step} {
   set mean [mean_arrival $main_pins]
-  set short 0.0
-  foreach {label pins plan} $plans {
-    set short [expr {max($short, $plan - ($mean - [mean_arrival $pins]))}]
-  }
-  if {$short < 10.0 || $mean + 20.0 > 280.0} {
-    break
-  }
-  set loads {}
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && $inst ne $bank_buffer && $inst ne $port_buffer} {
-      lappend loads [pin_of $iterm]
+  set short {}
+  set ahead {}
+  foreach {label pins buffer} $groups {
+    set error [expr {$mean - [mean_arrival $pins] - [dict get $clock_plan $label offset]}]
+    if {$error < -$tolerance} {
+      lappend short $label
+    } elseif {$error > $tolerance} {
+      lappend ahead [list $label $buffer]
     }
   }
-  insert_buffer -buffer_cell [lindex $::env(CTS_CORE_BUF_LIST) 0] -load_pins $loads \
-    -location $mux_location -buffer_name clock_main_delay -net_name clock_main_delay
+
+  if {[llength $short] > 0 && [llength $ahead] == 0} {
+    if {$mean + 20.0 > $main_limit} {
+      puts [format "clock schedule: %s short of plan, main tree at %.1f ps cannot wait longer" [join $short] $mean]
+      break
+    }
+    set loads {}
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && $inst ne $bank_buffer && $inst ne $port_buffer} {
+        lappend loads [pin_of $iterm]
+      }
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [location_of $mux $dbu] \
+      -buffer_name clock_main_delay -net_name clock_main_delay
+  } elseif {[llength $ahead] > 0} {
+    lassign [lindex $ahead 0] label buffer
+    set group_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$group_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_of $iterm]
+      }
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [location_of $buffer $dbu] \
+      -buffer_name clock_${label}_delay -net_name clock_${label}_delay
+  } else {
+    break
+  }
   estimate_parasitics -placement
 }
 
 # PLAN AGAINST ACHIEVED
 set mean [mean_arrival $main_pins]
-puts [format "clock schedule: clk_core mean %.1f ps over %d flops, %d delay buffers" $mean [llength $main_pins] $step]
-foreach {label pins plan} $plans {
-  puts [format "clock schedule: %-14s planned %5.1f ps early, achieved %5.1f" $label $plan [expr {$mean - [mean_arrival $pins]}]]
+puts [format "clock schedule: clk_core mean %.1f ps over %d flops after %d steps" $mean [llength $main_pins] $step]
+foreach {label pins buffer} $groups {
+  set plan [dict get $clock_plan $label offset]
+  set achieved [expr {$mean - [mean_arrival $pins]}]
+  puts [format "clock schedule: %-14s planned %5.1f ps early, achieved %5.1f" $label $plan $achieved]
 }

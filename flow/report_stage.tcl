@@ -15,12 +15,6 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -placement
 }
 
-# The functional SDC also times the scan ports against the functional
-# clocks. scan_en is 0 in that mode, so no flop takes its SI and scan_out
-# carries nothing: this report leaves those paths out.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
-
 set report $::env(REPORTS_DIR)/${stage}_report.txt
 set corner [lindex $::env(CORNERS) 0]
 

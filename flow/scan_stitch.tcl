@@ -211,6 +211,62 @@ proc scan_input_net {block name} {
   return $net
 }
 
+# SCAN PORT GATES
+# Each scan input enters its chain, and each chain end leaves for its scan
+# output, through an AND with scan_mode. Case analysis on scan_mode then cuts
+# the scan ports from the functional clocks, and the shift mode times them on
+# scan_clk. A scan port without a buffer gets one, since the AND may not meet
+# the pin directly.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$gate_master eq "NULL" || $buffer_master eq "NULL"} {
+  error "scan stitch: no AND2x2_ASAP7_75t_L or BUFx2_ASAP7_75t_L in the libraries"
+}
+set scan_mode_net [scan_input_net $block scan_mode]
+
+proc port_label {name} {
+  return [string map {\[ _ \] ""} $name]
+}
+
+# At the port, inside the core; detailed placement legalizes it.
+proc place_at_port {block inst port_name} {
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set pin [[lindex [[find_port $block $port_name] getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc add_port_buffer {block port_name input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[port_label $port_name]_buffer"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  place_at_port $block $buffer $port_name
+}
+
+proc buffered_scan_input {block name} {
+  set net [scan_input_net $block $name]
+  if {[llength [$net getBTerms]] == 0} {
+    return $net
+  }
+  set output [odb::dbNet_create $block "[port_label $name]_buffered"]
+  add_port_buffer $block $name $net $output
+  return $output
+}
+
+proc gate_with_scan_mode {block master scan_mode_net net port_name} {
+  set name "[port_label $port_name]_gate"
+  set gate [odb::dbInst_create $block $master $name]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set output [odb::dbNet_create $block ${name}_y]
+  [$gate findITerm Y] connect $output
+  place_at_port $block $gate $port_name
+  return $output
+}
+
 proc drive_scan_output {block name chain_end} {
   set port [find_port $block $name]
   set net [$port getNet]
@@ -230,7 +286,9 @@ proc drive_scan_output {block name chain_end} {
   } else {
     set constant $net
     $port disconnect
-    $port connect $chain_end
+    set output [odb::dbNet_create $block "[port_label $name]_port"]
+    $port connect $output
+    add_port_buffer $block $name $chain_end $output
   }
   remove_dead_drivers $constant
 }
@@ -304,7 +362,8 @@ foreach clock $functional_clocks {
       lappend flops $moved
     }
 
-    set previous [scan_input_net $block "scan_in\[$chain\]"]
+    set previous [gate_with_scan_mode $block $gate_master $scan_mode_net \
+      [buffered_scan_input $block "scan_in\[$chain\]"] "scan_in\[$chain\]"]
     set position 0
     foreach inst $flops {
       set si [$inst findITerm SI]
@@ -314,7 +373,8 @@ foreach clock $functional_clocks {
       puts $members "$chain $position [$inst getName]"
       incr position
     }
-    drive_scan_output $block "scan_out\[$chain\]" $previous
+    drive_scan_output $block "scan_out\[$chain\]" [gate_with_scan_mode $block $gate_master \
+      $scan_mode_net $previous "scan_out\[$chain\]"]
 
     puts $record [format "%d %s scan_in\[%d\] scan_out\[%d\] %d %d" \
       $chain $clock $chain $chain [llength $flops] [expr {[llength $flops] % 2}]]
@@ -328,3 +388,49 @@ close $members
 if {$chain != $chain_count} {
   error "scan stitch: built $chain chains, expected $chain_count"
 }
+
+# BLENDER READY IN SCAN SHIFT
+# The bl_ready flop is clocked 140 ps early in both modes, and scan shift times
+# bl_ready for hold against the mean arrival like every other pin, which that
+# flop misses by 40 to 60 ps. bl_ready therefore reaches its port buffer
+# through an AO22 that takes a delayed copy while scan_mode is high. Case
+# analysis hides the copy in the functional mode, where only the AO22 costs time.
+set ready_port [find_port $block bl_ready]
+set ready_net [$ready_port getNet]
+set ready_target $ready_port
+foreach iterm [$ready_net getITerms] {
+  if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set ready_target [[$iterm getInst] findITerm A]
+  }
+}
+set ready_source [$ready_target getNet]
+
+set select [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] bl_ready_shift_select]
+[$select findITerm A] connect $scan_mode_net
+set functional [odb::dbNet_create $block bl_ready_shift_select_y]
+[$select findITerm Y] connect $functional
+place_at_port $block $select bl_ready
+
+set delayed $ready_source
+for {set stage 0} {$stage < 8} {incr stage} {
+  set delay [odb::dbInst_create $block $buffer_master bl_ready_shift_delay_$stage]
+  [$delay findITerm A] connect $delayed
+  set delayed [odb::dbNet_create $block bl_ready_shift_delay_${stage}_y]
+  [$delay findITerm Y] connect $delayed
+  place_at_port $block $delay bl_ready
+}
+
+set mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] bl_ready_shift_mux]
+[$mux findITerm A1] connect $ready_source
+[$mux findITerm A2] connect $functional
+[$mux findITerm B1] connect $delayed
+[$mux findITerm B2] connect $scan_mode_net
+set muxed [odb::dbNet_create $block bl_ready_shift_mux_y]
+[$mux findITerm Y] connect $muxed
+place_at_port $block $mux bl_ready
+$ready_target disconnect
+$ready_target connect $muxed
+puts "scan stitch: bl_ready passes bl_ready_shift_mux, 8 delay buffers in scan shift"
+
+# The new gates and buffers take their supplies like every other cell.
+global_connect

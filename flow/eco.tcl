@@ -1,0 +1,131 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# PARASITICS
+# Both modes read the same extraction, the func corners by corner and the
+# shift scenes by name.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_spef -name routed $spef
+}
+
+# MODES
+# Both modes are timed together, so that hold repair also sees the scan shift
+# paths, which the flow does not time.
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(ECO_SDC)
+extract_routed $::env(RESULTS_DIR)/7_eco_start.spef
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef routed
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef routed
+read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+set_mode func
+
+proc report_modes {label} {
+  puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps over both modes" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_modes start
+
+# Only the cells that this stage adds or moves are placed and routed again.
+remove_fillers
+global_route -start_incremental
+
+# PORT BUFFERS
+# Timing repair can merge a port buffer into the gate behind it. Each signal
+# port that meets logic directly gets a buffer again.
+set buffer_cell BUFx4f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_name $clock]
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master_name]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name port_${name} -net_name port_${name}
+  } else {
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name port_${name} -net_name port_${name}
+  }
+  incr added
+}
+puts "eco: $added port buffers added"
+
+# Repair would merge them again, so every port buffer is held until routing.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+
+# SCAN CLOCK BRANCHES
+set_mode shift
+source $::env(FLOW_CONFIG_DIR)scan_clock_balance.tcl
+set_mode func
+
+# REPAIR
+# Hold is repaired to 8 ps, because sign-off read the scan shift hold about
+# 4 ps worse than this session on the same layout.
+repair_design
+repair_timing -hold -hold_margin 8
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
+if {[file size $::env(REPORTS_DIR)/7_eco_drc.rpt] > 0} {
+  error "eco: detailed routing left violations, see 7_eco_drc.rpt"
+}
+unset_dont_touch [get_cells $port_buffers]
+extract_routed $::env(RESULTS_DIR)/7_eco_end.spef
+report_modes repaired
+
+# FILL AND CHECKS
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

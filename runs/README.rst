@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run takes the netlist through the layout flow, and from R2 on through
+the last stage (``make eco``), which times both modes on the routed layout.
+The first pass is the layout that the flow scripts were committed with.
+
+- WNS, TNS and hold are the flow's own timing of the final layout, in ps, at
+  the slow and fast corners with extracted parasitics. Up to R1 that covers
+  the functional mode, from R2 on both modes after the last stage.
+- Overflow is the last count of overflowing gcell edges in global routing,
+  and DRC the violations left by the detailed router.
+- Area and cells are the placed standard cells without fill and taps, as
+  sign-off counts them (area in um2).
+
+=========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
+Run        Stage         WNS     TNS   Hold   Overflow  DRC  Area     Cells   Record
+=========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
+First      GDS           +31.7   0     +6.4   not kept  0    5,610    36,232  none
+R1         sign-off      +71.0   0     +6.7   7         0    5,704    37,120  ``r1_scan_gates.rst``
+R2         last stage    +3.4    0     -32.3  not kept  0    none     none    ``r2_shift_balance.rst``
+R3         sign-off      +48.9   0     +6.2   18        0    5,575    37,730  ``r3_shift_mode.rst``
+R4         sign-off      +36.3   0     +6.3   18        0    5,801    38,707  ``r4_last_stage.rst``
+R5         sign-off      +61.5   0     +5.5   6         0    5,683    36,341  ``r5_mesh.rst``
+R6         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``r6_hold_margin.rst``
+=========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
+
+The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
+with ``OUTSTANDING`` at 48 (31,996 synthesized cells), and R5 and R6 the
+netlist of the RTL that followed (30,475 cells). ``signoff.csv`` holds the figures of the
+last whole sign-off run, written by ``signoff run --record``.
