@@ -69,7 +69,9 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS))))
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
+
 # Where the reference holds an unknown value (findings x, undriven, full_case, parallel_case),
 # the netlist may take either value there (golden_x: dont_care).
 eqcheck: $(EQ_NETLIST)
