@@ -17,6 +17,7 @@ RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/base
 REPORTS  = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/base
 LOGS     = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/base
 PLACED_DEF = $(abspath $(FLOW_WORK))/$(DESIGN).placed.def
+PLACED_NETLIST = $(abspath $(FLOW_WORK))/$(DESIGN).placed.v
 
 # The flow takes the netlist as it is and must not run its own synthesis,
 # so its first results are marked as up to date (-o).
@@ -111,7 +112,7 @@ ci-flow: $(RESULTS)/1_2_yosys.v
 flow-gate: $(SHIFT_SDC)
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/flow_gate.tcl) RUN_LOG_NAME_STEM=3_3_flow_gate \
 	  GATE_SDC=$(abspath $(FLOW_SDC)) GATE_MODE_SDC=$(abspath $(SHIFT_SDC)) \
-	  GATE_DEF=$(PLACED_DEF) GATE_DAMAGE=$(GATE_DAMAGE)
+	  GATE_DEF=$(PLACED_DEF) GATE_NETLIST=$(PLACED_NETLIST) GATE_DAMAGE=$(GATE_DAMAGE)
 
 check-floorplan:
 	$(FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_3_check_floorplan \
@@ -137,6 +138,12 @@ place-image:
 	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=3_7_place_image \
 	  IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(REPORTS)/placed.png IMAGE_RESOLUTION=0.25
 
+# The README's picture of the final layout (doc/layout.png) comes from here.
+final-image:
+	QT_QPA_PLATFORM=offscreen $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_VIEWER) run \
+	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=7_2_final_image \
+	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(abspath doc/layout.png) IMAGE_RESOLUTION=0.5
+
 # FAILURE CASES
 # Each case damages the placed design and names the faults that it must
 # raise ('# Expected:' lines); a target fails if a case passes or raises
@@ -156,7 +163,8 @@ test-flow-gate:
 	@test -n "$(GATE_CASES)"
 	@for case in $(GATE_CASES); do \
 	  $(MAKE) --no-print-directory flow-gate GATE_DAMAGE=$(abspath $$case) \
-	    PLACED_DEF=$(abspath $(FLOW_WORK))/gate_case.def > $(LOGS)/gate_case.log 2>&1; \
+	    PLACED_DEF=$(abspath $(FLOW_WORK))/gate_case.def PLACED_NETLIST=$(abspath $(FLOW_WORK))/gate_case.v \
+	    > $(LOGS)/gate_case.log 2>&1; \
 	  $(call expect_faults,$$case,flow gate,$(LOGS)/gate_case.log); \
 	done
 
@@ -170,3 +178,38 @@ test-check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/reports $(FLOW_WORK)/logs $(FLOW_WORK)/objects
+
+# TEST COMMAND
+# The function checks of the sign-off command, the flow through placement and
+# its gate, the early sign-off of the placed design, equivalence of the
+# placed netlist with the RTL, the floorplan check and the unit tests.
+CI_OUT = build/signoff_ci
+.PHONY: ci ci-unit ci-function ci-early ci-equivalence
+
+ci: ci-unit ci-function ci-flow ci-early ci-equivalence check-floorplan
+
+ci-unit:
+	sh tests/unit/run.sh
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-early:
+	test -f $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_OUT)/early
+
+ci-equivalence:
+	test -f $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+
+# SIGN-OFF
+# Every result from the RTL: synthesis, the layout to GDS, the last stage,
+# the whole sign-off run, the own checks and the hand-off views.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/$(DESIGN).toml -v
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory handoff

@@ -124,4 +124,7 @@ if {[llength $::gate_faults] > 0} {
 if {[env_var_exists_and_non_empty GATE_DEF]} {
   write_def $::env(GATE_DEF)
 }
+if {[env_var_exists_and_non_empty GATE_NETLIST]} {
+  write_verilog $::env(GATE_NETLIST)
+}
 puts "flow gate: PASS"

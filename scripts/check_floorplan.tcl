@@ -329,8 +329,27 @@ foreach clock $functional_clocks {
   }
 }
 
-# From a net, through buffers and inverters, to the next scan input or the
-# scan output port. Returns the instance (or port name) and the inversions.
+# Whether a net is the scan_mode port, directly or through buffers.
+proc from_scan_mode {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_mode"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [from_scan_mode [$input getNet]]
+      }
+    }
+  }
+  return 0
+}
+
+# From a net, through buffers, inverters and the scan_mode gates at the
+# chain ends, to the next scan input or the scan output port. Returns the
+# instance (or port name) and the inversions.
 proc next_stage {net inverted} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -346,6 +365,11 @@ proc next_stage {net inverted} {
       lappend found {*}[next_stage [[$inst findITerm Y] getNet] $inverted]
     } elseif {[regexp {^INV} $master_name]} {
       lappend found {*}[next_stage [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {[regexp {^AND2} $master_name]} {
+      set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+      if {$other ne "NULL" && [$other getNet] ne "NULL" && [from_scan_mode [$other getNet]]} {
+        lappend found {*}[next_stage [[$inst findITerm Y] getNet] $inverted]
+      }
     }
   }
   foreach bterm [$net getBTerms] {
