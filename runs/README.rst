@@ -27,5 +27,6 @@ R6         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
 with ``OUTSTANDING`` at 48 (31,996 synthesized cells), and R5 and R6 the
-netlist of the RTL that followed (30,475 cells). ``signoff.csv`` holds the figures of the
-last whole sign-off run, written by ``signoff run --record``.
+netlist of the RTL that followed (30,475 cells). R6 is signed off, and
+``signoff.csv`` holds the figures of its sign-off, written by
+``signoff run --record``.

@@ -24,10 +24,19 @@ Sign-off
 
 The bench now passes every run, so the rows for ``test=reset_alone`` in
 ``signoff/pending`` had nothing left under them, and that alone failed the
-bench, coverage and gate simulation. Those rows are gone. The one real
-failure is the mutant score of the testbench (83.3% against 85%), which is
-now the only row in ``signoff/pending``. With that list the verdict is
-expected to be SIGNOFF OPEN.
+bench, coverage and gate simulation. Those rows were removed, and the mutant
+score (83.3% against 85%) became the only row.
+
+Two more whole runs were made on the same layout and netlist while the
+testbench gained cases. In the first, the mutants were caught and only the
+stale row failed. With ``signoff/pending`` removed, the second passed:
+
+.. code-block:: text
+
+   pass all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+   pass lines: 99.733 % (at least 90), 1120 of 1123 covered
+   pass record: 16 of 16 items passed
+   SIGNOFF PASS dipladenia_wb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ================================  ==========  ==========
 Figure                            R5          R6
