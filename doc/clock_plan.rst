@@ -41,35 +41,42 @@ derived in *Dipladenia-WB block plan*, Sizes and margins.
      - planned offset
    * - bank clocks
      - clock pins of the eight ``fakeram_256x128``, behind their clock gates
-     - 120 ps early
+     - 70 ps early
    * - blender port flops
      - the flops that take ``bl_*`` and the ``bl_ready`` flop
      - 140 ps early
    * - occupancy loop
      - the free-word and margin registers of ``occupancy_counter`` and the
        room flag of ``frame_admission``
-     - from the placed timing
+     - not scheduled
 
-*Bank clocks.* The bank read and the pair select into the drain FIFO write
-register are one cycle, across the wire from the far banks of the row.
-Clocking the banks early gives that path 1035 ps instead of 915. The bank
-inputs lose the same time, which is why their enable and address registers
-sit in the pin channels, and in return their hold against the macros'
-50 ps requirement needs few buffers.
+*Bank clocks.* The plan first set the banks 120 ps early for the bank read
+into the drain FIFO write register. The RTL registers the pair select, and
+in the first routed layout both the bank reads and the bank writes had over
+430 ps of setup slack at SS, so setup binds in neither direction. The
+offset now serves hold at the bank inputs, which need 50 ps of hold and
+10 ps of uncertainty at every corner. At 70 ps early (about 45 ps at FF)
+the enable, address and data registers in the pin channels need few delay
+buffers. A larger offset would need the main tree delayed until the
+blender port group passed its 150 ps cap.
 
-*Blender port flops.* The ``bl_ready`` output has 285 ps after derate from
-the ``clk_core`` pin to the port, which leaves 175 ps of insertion at its
-flop. At a mean of 280 ps the group must be at least 105 ps early. We plan
-140 ps to keep 35 ps in hand. The port group must be listed to sign-off as
-registers clocked apart for pin timing, so that the port skew check does
-not hold it to the mean.
+*Blender port flops.* The ``bl_ready`` output has 943 - 615 - 28 = 300 ps
+from the ``clk_core`` pin, 285 ps after the late derate, for the flop's
+insertion, clock to output and the port buffer, and the ``bl_*`` inputs
+share the same pin budget into the input register. In the first routed
+layout, with the group at 121 ps of insertion, ``bl_ready`` had 82 ps of
+slack and the worst input 66 ps. The two balance near 130 ps of insertion,
+which is 140 ps before a mean of about 270 ps. The group is listed to
+sign-off as registers clocked apart for pin timing, so that the port skew
+check does not hold it to the mean.
 
-*Occupancy loop.* The count update and the threshold compare form a
-one-cycle loop, fed by the beat register of ``pixel_input`` through the
-admission logic. Its offset is chosen once the placed timing shows which
-side is short, and it is entered here with its reason. A late offset is
-bounded by the path from the room flag to the ``bl_ready`` flop, which
-loses both this offset and the port group's 140 ps.
+*Occupancy loop.* The count update and the threshold compare into the room
+flag had 96 ps of setup slack at SS in the first routed layout, so the loop
+stays on the main tree.
+
+The offsets and their reasons are kept for the flow in one place
+(``flow/clock_plan.tcl``), from which the clock schedule builds the groups
+and the clock-plan script reads the plan.
 
 Achieved latency
 ----------------

@@ -6,8 +6,7 @@ began, by reviewers who had no part in it. Each finding below was shown
 with a concrete failing case, and the plan carries all the fixes. Cases S1 to
 S5 came up later and are settled in *Dipladenia-WB interface*.
 
-Bench runs are named by their plusargs. A name marked (tbc) is a test of
-the bench that is not yet in the bench's run list, and is to be confirmed.
+Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - high
      - The count starts at ``16 T`` words in tile order. A change of width
        or order waits for the buffer to empty.
-     - bench run ``test=axi_errors`` (tbc): tile order at 1.0 us latency
+     - bench run ``test=axi_errors``: tile order at 1.0 us latency
        and with B stalls at 64, 640 and 1,920 pixels, panel off and live
    * - R2
      - Tile fixed point. ``n s mod (N - 1)`` maps segment ``N - 1`` to
@@ -36,7 +35,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - high
      - Segment ``N - 1`` stays at ``N - 1`` in the writer and drain
        sequences.
-     - bench run ``test=formats`` (tbc): multi-band tile frames at 1,920
+     - bench run ``test=formats``: multi-band tile frames at 1,920
        and 64 pixels, word for word against the model
    * - R3
      - Settings switch. A set written over several register writes could
@@ -47,9 +46,9 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - UPDATE register and handshake into a pending bank. Settings travel
        with the frame through each stage, and the drain keeps its own copy
        of each frame's drain settings (a frame queue since S5).
-     - bench run ``test=settings`` (tbc): frames alternating base, matrix
+     - bench run ``test=settings``: frames alternating base, matrix
        and format in both orders, UPDATE racing the frame start, and
-       ``test=registers`` (tbc): UPDATE_PENDING read back
+       ``test=registers``: UPDATE_PENDING read back
    * - R4
      - ``rst_core_n`` alone during a burst. The drain FIFO's read side
        cleared with beats still owed to an issued AW, so W hung and each
@@ -58,7 +57,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - Clear by handshake. AW is issued only once all of a burst's beats
        are in the drain FIFO, and the AXI side finishes issued bursts and
        their responses before it clears.
-     - bench run ``test=reset_sweep`` (tbc): ``rst_core_n`` at each beat
+     - bench run ``test=reset_sweep``: ``rst_core_n`` at each beat
        of a burst and each cycle of a pointer crossing, W count and WLAST
        checked, next frame correct
    * - R5
@@ -68,7 +67,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - high
      - On a drop the open segment is closed, its words returned, and the
        ring moves to the next segment boundary.
-     - bench run ``test=drops`` (tbc): repeated drops in both orders, then the
+     - bench run ``test=drops``: repeated drops in both orders, then the
        idle count at full space and a panel-off frame completes
    * - R6
      - ``bl_ready`` budget. 285 ps after derate leaves 175 ps of insertion
@@ -85,7 +84,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
        wrapped and overran the buffer.
      - medium
      - Threshold stored as 1 to 2,048, count rebased when it changes.
-     - bench run ``test=threshold`` (tbc): thresholds at 1 and 2,048 and
+     - bench run ``test=threshold``: thresholds at 1 and 2,048 and
        writes outside the range, with the 4-cycle ready assertion
    * - R8
      - Macro power for IR. The added macro power comes on top of the
@@ -118,7 +117,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - high
      - The count is carried across frames. A layout change waits for an
        empty buffer, or drops the frame with the panel live.
-     - bench run ``test=tile_change`` (tbc): back-to-back tile frames at
+     - bench run ``test=tile_change``: back-to-back tile frames at
        1,920 pixels with AXI stalls and blender pauses, and a width or
        order change, panel off and live
    * - S2
@@ -128,7 +127,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - Complete tiles are drained, the partial band is discarded and the
        tile layout restarts from an empty buffer. A frame that starts
        before that is dropped.
-     - bench run ``test=drops`` (tbc): a mid-band drop in tile order, then a
+     - bench run ``test=drops``: a mid-band drop in tile order, then a
        frame of the same width written correctly
    * - S3
      - Legal thresholds could hang the block (no burst or tile could
@@ -136,7 +135,7 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - high
      - Effective threshold clamped at each frame's first beat to at least
        3 words and at most 2,032 (linear) or ``4 T - 4`` (tile).
-     - bench run ``test=threshold`` (tbc): 500 in tile order at 1,920
+     - bench run ``test=threshold``: 500 in tile order at 1,920
        pixels, above 64 at 64 pixels, 2,048 in linear order, and 1
    * - S4
      - A lone ``rst_cfg_n`` or ``rst_core_n`` returned a toggle to 0, which
@@ -144,12 +143,12 @@ the bench that is not yet in the bench's run list, and is to be confirmed.
      - high
      - Level request and acknowledge handshakes for settings and events,
        with a held transfer copy.
-     - bench run ``test=registers`` (tbc): each of the two resets alone
+     - bench run ``test=registers``: each of the two resets alone
        after one UPDATE, with no false update and no false event
    * - S5
      - Short frames waiting in the buffer were written to a later frame's
        base.
      - high
      - A frame queue of drain settings, taken at each frame's first beat.
-     - bench run ``test=settings`` (tbc): short linear RGB565 frames,
+     - bench run ``test=settings``: short linear RGB565 frames,
        each with its own UPDATE and base, while AXI stalls

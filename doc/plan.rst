@@ -549,19 +549,21 @@ our ``clk_core`` pin (615 ps of the 943 ps used outside). For ``bl_ready``:
   flops' insertion delay plus 10 ps, so the early group roughly halves the
   hold buffering on 63 inputs.
 
-*Bank read.* The bank clock pins are clocked about 120 ps early, which
+*Bank read.* The plan first clocked the bank pins about 120 ps early, which
 gives the read path 943 + 120 - 28 = 1035 ps for the access (218 ps, 240 ps
 with the 10% SRAM derate), the wire from the bank to the drain FIFO write
 register, the pair select and the setup. The RTL registers the pair select,
-so the logic is one AND-OR level, and most of the budget is left for the
-wire from the far banks of a row about 194 um long.
+so the logic is one AND-OR level, and the first routed layout had over
+430 ps of setup slack on the read path even without the offset. The banks
+are therefore clocked 70 ps early, for the bank inputs' hold (see
+*Dipladenia-WB clock plan*).
 
-The bank inputs lose the same 120 ps and have 943 - 120 - 28 = 795 ps, less
+The bank inputs lose the same 70 ps and have 943 - 70 - 28 = 845 ps, less
 the macro setup of 50 ps. Each bank's enable and address registers are
 placed in its pin channel. The write data register is one 128-bit register
 shared by all eight banks (the writer writes one bank a cycle), so it is
 placed near the middle of the row and buffered to each channel, which the
-795 ps allows. The early clock also works for the banks' input hold of
+845 ps allows. The early clock also works for the banks' input hold of
 50 ps, which would otherwise take several hold buffers on each of the 138
 inputs of a bank. These figures rest on the typical-only SRAM views and
 are estimates.
@@ -657,13 +659,13 @@ at most 350 ps in each domain, and skew at most 80 ps outside the
 scheduled groups. Each scheduled offset is at most 150 ps, has a written
 reason, and is met within 20 ps in the routed tree.
 
-Three groups of ``clk_core`` sinks are scheduled:
+Three groups of ``clk_core`` sinks are planned:
 
-- bank clock pins, about 120 ps early, for the bank read budget above
+- bank clock pins, 70 ps early, for the bank inputs' hold
 - blender port flops, about 140 ps early from the measured mean, for the
   ``bl_ready`` budget above
-- the occupancy loop flops (count, margin, room flag), at the offset that
-  the placed timing shows
+- the occupancy loop flops (count, margin, room flag), left on the main
+  tree because the loop had 96 ps of setup slack
 
 The ``clk_core`` tree uses SLVT buffers and is planned at a mean insertion
 of 280 ps or less. Other trees use LVT. The groups, their offsets and the
