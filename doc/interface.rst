@@ -486,7 +486,9 @@ logic behind it is in reset.
        settings are cleared (to reset values: writeback and panel off). The
        AXI side finishes the bursts it has issued, with their W beats and B
        responses, discards the rest and raises FRAME_DROPPED if a frame was
-       open. The panel side sends the beat it holds, then discards the
+       open there (one with a burst issued or a descriptor waiting). A
+       frame none of whose bursts had reached the AXI side is lost without
+       a flag. The panel side sends the beat it holds, then discards the
        FIFO. Frames after the reset use the reset settings until software
        writes UPDATE again; a transfer already pending is taken again.
    * - ``rst_fab_n``
