@@ -23,6 +23,7 @@ R3         sign-off      +48.9   0     +6.2   18        0    5,575    37,730  ``
 R4         sign-off      +36.3   0     +6.3   18        0    5,801    38,707  ``r4_last_stage.rst``
 R5         sign-off      +61.5   0     +5.5   6         0    5,683    36,341  ``r5_mesh.rst``
 R6         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``r6_hold_margin.rst``
+R7         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``r7_clean_signoff.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
