@@ -755,9 +755,18 @@ Our own scripts cover what sign-off does not measure:
 - a scan shift simulation through each chain of the routed netlist
 - a short four-state simulation in which no control output is unknown after
   reset
-- the clock-plan script, which reports insertion, skew, each scheduled
-  group's latency against its plan, and clock slew
+- the clock-plan script, which reports insertion, skew and each scheduled
+  group's latency against its plan, and clock slew where the constraints
+  limit it
 - the Vt mix, hold-buffer area and utilization of the routed layout
-- the cell count against 50,000 placed cells
+- the synthesized and placed cell counts, recorded in the run table
+  against the planned 50,000
 - the floorplan check in CI, which holds the placed design and the flow's
   settings to the floorplan and scan targets
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0f8dcc4, the RTL of the signed-off layout. A
+later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in the run table with the layout that follows it.
