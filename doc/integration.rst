@@ -6,7 +6,7 @@ takes two blended pixels per ``clk_core`` cycle from the blender, writes
 them to memory over an AXI4 write master on ``clk_fab``, and passes the same
 beats to the panel interface on ``clk_pix``. Software sets it up through a
 four-phase register port on ``clk_cfg``. It is one flat ASAP7 block of
-about 235 x 157 um with 13 SRAM macros inside, and it signs off at SS
+223.56 x 149.04 um with 13 SRAM macros inside, and it signs off at SS
 (0.63 V, 100 C) with hold also at FF.
 
 What is seen at the ports and in the registers is specified in
@@ -21,27 +21,27 @@ Hand-off views
 
    * - view
      - contents
-     - built by
    * - GDS
-     - the routed block, the macros' layouts merged
-     - ``make gds``
+     - the routed block after the last stage, the cells' layouts merged
    * - LEF
      - outline, pins, obstructions on M1 to M7, supply pins on M9
-     - to be named
    * - Liberty
-     - timing views of the block at SS, TT and FF, written one corner at a
-       time
-     - to be named
+     - timing views of the block at SS, TT and FF, each written in a session
+       holding only that corner, from constraints without the port driving
+       cells
    * - netlist
      - the final Verilog netlist with scan stitched
-     - ``make gds``
    * - SPEF
-     - extracted parasitics of the routed block
-     - ``make gds``
+     - extracted parasitics of the routed block, one file a corner
    * - SDC
      - one file for each mode (``func`` and ``shift``), with the common
        uncertainty, derates, drivers and loads written in
-     - ``make synth``
+
+``make handoff`` writes all of them into ``build/handoff`` from the last
+stage's layout (``make signoff`` ends with it). The three SPEF files differ
+only in their names, because the kit has one set of RC rules. The Liberty
+views are tighter than the block on the clock-domain crossings, because the
+writer leaves out exceptions given with ``-through`` and ``-to``.
 
 The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64``
 and ``fakeregfile_128x64``. Their Liberty views are typical only, so each
