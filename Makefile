@@ -203,13 +203,19 @@ ci-equivalence:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
 # SIGN-OFF
-# Every result from the RTL: synthesis, the layout to GDS, the last stage,
-# the whole sign-off run, the own checks and the hand-off views.
-.PHONY: signoff
-signoff:
+# Every result from the RTL: synthesis, the layout to GDS and the last stage,
+# then the whole sign-off run, the own checks and the hand-off views. The last
+# three run whatever the others give, so that no failure hides another, and
+# the target fails at the end naming each part that failed.
+SIGNOFF_PARTS = signoff-check own-checks handoff
+.PHONY: signoff signoff-layout signoff-check
+signoff: signoff-layout
+	$(call own_run_all,$(SIGNOFF_PARTS),make signoff)
+
+signoff-layout:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
+
+signoff-check:
 	signoff run signoff/$(DESIGN).toml -v
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory handoff
