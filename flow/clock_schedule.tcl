@@ -243,7 +243,11 @@ proc location_of {inst dbu} {
 }
 set groups [list banks $bank_pins $bank_buffer blender_ports $port_pins $port_buffer]
 set tolerance 10.0
-set main_limit 280.0
+# The main tree may wait until its placement estimate reaches 300 ps, which
+# reads about 25 ps more than it routes. Scan shift adds about 40 ps to the
+# clk_core tree now that its scan_clk branch is short, so both modes stay
+# near 320 ps of the 350 ps limit.
+set main_limit 300.0
 set delay_cell [lindex $::env(CTS_CORE_BUF_LIST) 0]
 for {set step 0} {$step < 8} {incr step} {
   set mean [mean_arrival $main_pins]

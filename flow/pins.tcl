@@ -14,7 +14,7 @@ set interfaces {
   east  M6 clk_pix  {pn_valid pn_ready pn_sof pn_eol pn_pixel* rst_pix_n}
   north M5 clk_fab  {axi_aw* axi_w* axi_b* rst_fab_n}
   south M5 clk_cfg  {cfg_req cfg_ack cfg_write cfg_addr* cfg_wdata* cfg_rdata* cfg_irq rst_cfg_n
-                     scan_clk scan_mode scan_en scan_in* scan_out*}
+                     scan_mode scan_en scan_in* scan_out*}
 }
 
 # Widest pin pitch in microns, and the share of an edge that an interface may take
@@ -75,6 +75,17 @@ foreach {edge layer clock patterns} $interfaces {
   }
   puts "pins: $count on the $edge edge, $layer, pitch $pitch um"
 }
+
+# SCAN CLOCK
+# In scan shift scan_clk feeds every tree through its clock mux, and the
+# clk_core tree is the deepest. The pin therefore stands at the west end of
+# the south edge, the point of that edge nearest the clk_core mux on the west
+# edge. The other trees are delayed to clk_core's arrival in any case.
+set scan_clock_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set scan_clock_x [expr {(([[$block getCoreArea] xMin] / $scan_clock_pitch) + 10) * $scan_clock_pitch / double($dbu)}]
+place_pin -pin_name scan_clk -layer M5 -location [list $scan_clock_x $die_y0] -force_to_die_boundary
+lappend placed scan_clk
+puts "pins: scan_clk on the south edge at $scan_clock_x um"
 
 set unplaced {}
 foreach port [get_ports *] {

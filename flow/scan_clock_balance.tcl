@@ -82,16 +82,25 @@ if {[dict size $scan_pin_of] != 4} {
 }
 
 # SHIFT MODE ARRIVALS
-# In scan shift every tree hangs from scan_clk, whose pin lies beside the
-# clk_cfg mux and far from the clk_core one. Flops of different trees then
+# In scan shift every tree hangs from scan_clk. Flops of different trees then
 # meet on the functional paths between domains, which stay timed for hold
-# because the scan flop checks D whatever SE is. The shorter branches are
-# delayed to the clk_core mean, within 10 ps. The shift mode must be the mode
-# of commands here, with routed parasitics, because the placement estimate
-# of the long scan_clk wires is 80 ps too slow.
-set target [mean_pin_arrival [dict get $flops_of clk_core]]
-puts [format "scan clock balance: clk_core mean %.1f ps in scan shift" $target]
-foreach clock {clk_fab clk_pix clk_cfg} {
+# because the scan flop checks D whatever SE is. The earlier branches are
+# delayed to the latest tree's mean, within 10 ps. That is the clk_core tree
+# or one of the long branches along the core's edge, whichever the routed
+# layout makes later. The shift mode must be the mode of commands here, with
+# routed parasitics, because the placement estimate of the long scan_clk
+# wires is 80 ps too slow.
+set target 0.0
+set latest ""
+foreach clock {clk_core clk_fab clk_pix clk_cfg} {
+  set mean [mean_pin_arrival [dict get $flops_of $clock]]
+  if {$mean > $target} {
+    set target $mean
+    set latest $clock
+  }
+}
+puts [format "scan clock balance: %s mean %.1f ps in scan shift, the latest" $latest $target]
+foreach clock {clk_core clk_fab clk_pix clk_cfg} {
   set pin [dict get $scan_pin_of $clock]
   set mux [$pin getInst]
   lassign [$mux getLocation] x y
