@@ -9,6 +9,9 @@ SHIFT_SDC ?= build/synth/$(DESIGN)_shift.sdc
 # Own checks beside the sign-off command.
 -include scripts/scripts.mk
 
+# Tables of the integration notes, from the final layout.
+-include scripts/docs.mk
+
 # LAYOUT FLOW
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
@@ -133,16 +136,21 @@ eco-report:
 	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	  RUN_LOG_NAME_STEM=7_2_eco_report REPORT_STAGE=6_final
 
+# Pictures of the placed and of the final layout, drawn by KLayout from the
+# DEF and the platform's LEFs.
+IMAGE_VIEWER ?= klayout
+IMAGE_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
+layout_image = mkdir -p $(LOGS) $(dir $(2)); \
+  QT_QPA_PLATFORM=offscreen $(IMAGE_VIEWER) -zz -rd def_file=$(1) -rd png_file=$(2) -rd title="$(3)" \
+    -rd lefs="$(IMAGE_LEFS)" -r $(abspath flow/layout_image.py) > $(LOGS)/$(4).log 2>&1; \
+  status=$$?; cat $(LOGS)/$(4).log; exit $$status
+
 place-image:
-	QT_QPA_PLATFORM=offscreen $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_VIEWER) run \
-	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=3_7_place_image \
-	  IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(REPORTS)/placed.png IMAGE_RESOLUTION=0.25
+	$(call layout_image,$(PLACED_DEF),$(REPORTS)/placed.png,placed layout,3_7_place_image)
 
 # The README's picture of the final layout (doc/layout.png) comes from here.
 final-image:
-	QT_QPA_PLATFORM=offscreen $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_VIEWER) run \
-	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=7_2_final_image \
-	  IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(abspath doc/layout.png) IMAGE_RESOLUTION=0.5
+	$(call layout_image,$(ECO_RESULTS)/6_final.def,$(abspath doc/layout.png),final layout,7_2_final_image)
 
 # FAILURE CASES
 # Each case damages the placed design and names the faults that it must
@@ -204,10 +212,11 @@ ci-equivalence:
 
 # SIGN-OFF
 # Every result from the RTL: synthesis, the layout to GDS and the last stage,
-# then the whole sign-off run, the own checks and the hand-off views. The last
-# three run whatever the others give, so that no failure hides another, and
-# the target fails at the end naming each part that failed.
-SIGNOFF_PARTS = signoff-check own-checks handoff
+# then the whole sign-off run, the own checks, the integration tables and the
+# hand-off views. These parts run whatever the others give, so that no
+# failure hides another, and the target fails at the end naming each part
+# that failed.
+SIGNOFF_PARTS = signoff-check own-checks integration-tables handoff
 .PHONY: signoff signoff-layout signoff-check
 signoff: signoff-layout
 	$(call own_run_all,$(SIGNOFF_PARTS),make signoff)

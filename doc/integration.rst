@@ -48,6 +48,23 @@ and ``fakeregfile_128x64``. Their Liberty views are typical only, so each
 figure that rests on them (the bank read path, macro power and the block's
 timing views at SS and FF) is an estimate.
 
+Pins
+----
+
+Each functional interface has one edge, with its pins in one group centred
+on that edge and its clock pin in the middle of the group. The scan pins
+share the south edge with the register port, and ``scan_clk`` need not
+stand in their group. The tables below are generated from the final layout,
+so they change with it. Positions are pin centres in um from the die's
+lower left corner, along the edge. West and east pins are listed from north
+to south, north and south pins from west to east, and a bus that runs in
+order is given by its first and last pin. The pin shapes themselves are in
+the LEF.
+
+.. include:: integration_tables.rst
+   :start-after: .. integration-tables: pin edges
+   :end-before: .. integration-tables: supply pins
+
 Clocks
 ------
 
@@ -55,27 +72,21 @@ Clocks
    :header-rows: 1
 
    * - pin
-     - edge
      - period
      - source
    * - ``clk_core``
-     - west
      - 943 ps
      - SoC clock controller
    * - ``clk_fab``
-     - north
      - 1250 ps
      - memory NoC, asynchronous to the others
    * - ``clk_pix``
-     - east
      - 3333 ps or longer
      - panel timing, asynchronous
    * - ``clk_cfg``
-     - south
      - 5000 ps
      - register port clock, asynchronous
    * - ``scan_clk``
-     - south
      - 10 ns
      - tester
 
@@ -90,6 +101,26 @@ Clocks
   and to the blender's registers with no more skew than the blender's
   615 ps already allows for.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the delay from each clock pin to the register and macro
+clock pins of the routed layout, with its extracted parasitics and without
+the OCV derates, as the clock-plan runs time it (*Dipladenia-WB clock plan*,
+Achieved latency). In ``shift`` every tree is clocked from ``scan_clk``
+through its clock mux, so those rows count from the ``scan_clk`` pin.
+
+.. include:: integration_tables.rst
+   :start-after: .. integration-tables: clock insertion
+   :end-before: .. integration-tables: scan chains
+
+- To balance a clock at the top, use the mean. The minimum of ``clk_core``
+  is set by the bank clocks and the blender port flops, which are clocked
+  early on purpose (*Dipladenia-WB clock plan*, Scheduled groups).
+- In ``shift`` all four trees hang from the one ``scan_clk`` pin and are
+  balanced against each other by delay buffers on the ``scan_clk``
+  branches, so the tester's ``scan_clk`` needs no balancing between trees.
+
 Resets
 ------
 
@@ -102,23 +133,29 @@ interface*, Resets):
    :header-rows: 1
 
    * - reset
-     - edge
      - minimum low time
    * - ``rst_core_n``
-     - west
      - 3.8 ns
    * - ``rst_fab_n``
-     - north
      - 5 ns
    * - ``rst_pix_n``
-     - east
      - 13.3 ns at 300 MHz, 4 cycles at a slower panel clock
    * - ``rst_cfg_n``
-     - south
      - 20 ns
 
-- At power-up we expect all four together, with the clocks running, for
-  at least 20 ns. They may then be released in any order.
+At power-up we expect this order:
+
+#. Supply up, with ``scan_mode`` and ``scan_en`` low and all four resets
+   asserted.
+#. All four functional clocks started.
+#. All four resets held together, with every clock running, for at least
+   the longest of the minimum times above.
+#. The resets released, in any order. ``rst_fab_n`` is released with the
+   NoC's own reset (below).
+#. The registers set over the register port after ``rst_cfg_n`` is
+   released, and UPDATE written. Until then frames run with the reset
+   settings, in which writeback and panel are off.
+
 - The control outputs are low from the first edge of their clock with
   the reset asserted, so a clock must run before its outputs are known.
 - ``rst_fab_n`` is the NoC's reset. Outstanding bursts are abandoned with
@@ -226,18 +263,62 @@ and stays high while an enabled event is set.
 Scan
 ----
 
-- Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, split by
-  clock domain. They are stitched in the layout, so the RTL ties
-  ``scan_out`` low.
-- ``scan_mode`` and ``scan_en`` must be tied low in functional use. In
-  shift, both are high and all flops run on ``scan_clk`` at up to
-  100 MHz.
-- The scan flops have only an inverted output, so each chain inverts at
-  each stage. The scan stitching records each chain's clock, length and
-  parity with the layout.
+The block has one test mode, scan shift. Its pins take these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - functional use (``func``)
+     - scan shift (``shift``)
+   * - ``scan_mode``
+     - in
+     - tied low
+     - high, so every clock mux passes ``scan_clk``
+   * - ``scan_en``
+     - in
+     - tied low
+     - high, so the scan flops take their scan input and the clock gates
+       stay open
+   * - ``scan_clk``
+     - in
+     - held low
+     - shift clock from the tester, up to 100 MHz
+   * - ``scan_in[7:0]``
+     - in
+     - unused, best tied low
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - low
+     - chain outputs
+
+- The stitch puts an AND with ``scan_mode`` after each ``scan_in`` pin and
+  before each ``scan_out`` pin. With ``scan_mode`` low the scan inputs reach
+  no flop and the scan outputs stay low.
+- ``scan_clk`` is timed in ``func`` only against the scan ports. Held low,
+  it keeps its branches to the clock muxes and their delay buffers quiet.
+- All ports are timed against ``scan_clk`` in ``shift`` (Port budgets), and
+  the functional clock pins are idle there.
 - Only shift is timed. Capture (``scan_mode`` high, ``scan_en`` low) is not
   a signed-off mode.
-- Reset synchronizer flops are not on any chain.
+
+Chains
+~~~~~~
+
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They are
+stitched by location after placement, each within one clock tree, so no
+chain holds a lockup latch. The RTL ties ``scan_out`` low, and only the
+layout's netlist has the chains. The scan flops have only an inverted
+output, so a chain inverts at each stage, and a chain with an odd number of
+flops delivers at ``scan_out`` the inverse of what was shifted in. Reset
+synchronizer flops are not on any chain. The table is generated from the
+stitch's records of the final layout.
+
+.. include:: integration_tables.rst
+   :start-after: .. integration-tables: scan chains
+   :end-before: .. integration-tables: end
 
 Power
 -----
@@ -252,3 +333,82 @@ Power
   their accesses, of which 39.5 mW is the fixed allowance that the analysis
   adds to the SRAMs' Liberty power (*Dipladenia-WB block plan*, Sizes and
   margins). The cells' power comes from the sustained workload.
+
+The supply pins are generated from the final layout:
+
+.. include:: integration_tables.rst
+   :start-after: .. integration-tables: supply pins
+   :end-before: .. integration-tables: clock insertion
+
+Supply feed
+~~~~~~~~~~~
+
+The static drop that sign-off reports (*Dipladenia-WB*, Targets and results)
+holds only for the feed that it assumes. The chip feeds each rail from a
+bump array over the block:
+
+- Each rail has 15 bumps, in five columns 43.2 um apart across the M9
+  straps and three rows 48 um apart along them. The VDD and VSS rows are
+  staggered by 24 um.
+- Each bump lands on an M9 strap of its own rail.
+- The analysis models each bump's 16 um pad by five points 4 um apart
+  along that strap, so 75 points feed each rail. The straps are fed
+  nowhere else.
+
+.. list-table:: Bump centres assumed by the drop analysis
+   :header-rows: 1
+
+   * - rail
+     - strap x (um)
+     - bump y (um)
+   * - VDD
+     - 29.16, 72.36, 115.56, 158.76, 201.96
+     - 14.5, 62.5, 110.5
+   * - VSS
+     - 26.16, 69.36, 112.56, 155.76, 198.96
+     - 38.5, 86.5, 134.5
+
+The M8 and M9 straps are as wide as the rules allow and as dense as M7's.
+With straps of 1.6 um at twice the pitch the drop from these bumps already
+reached the 2% limit at the drain FIFO macros, so the block has little
+room for a sparser feed. A chip that feeds the block from fewer bumps, or
+only from the ends of the straps, must run the drop analysis again with its
+own sources.
+
+Known weaknesses
+----------------
+
+- The block places about 36,000 cells, not the 50,000 that the
+  Dipladenia-WB requirements estimated (*Dipladenia-WB block plan*, Sizes
+  and margins). ``OUTSTANDING`` is at its accepted maximum of 48, and no
+  logic is added for size. Chip estimates made for 50,000 cells can be
+  lowered.
+- Scheduled offsets are planned and judged at SS. At FF they shrink with
+  the tree delays, so the bank clocks and the blender port flops are less
+  early there (*Dipladenia-WB clock plan*, Achieved latency). A chip run at
+  FF sees them closer to the tree mean than at SS.
+- Hold margin at FF is thin (*Dipladenia-WB*, Targets and results), and the
+  port budgets count on a minimum delay of 0 outside. The chip must not
+  deliver an input earlier than that against our clock.
+- Insertion in ``shift`` is close to its 350 ps limit, nearest in
+  ``clk_cfg`` (Insertion delay above). The scan port budgets count from the
+  mean arrival, so the chip's scan clock path must allow for it.
+- A frame cut by a lone ``rst_core_n`` before any of its bursts reached the
+  AXI side is lost without a FRAME_DROPPED flag. Software that resets the
+  core alone must treat the frame in progress as lost
+  (*Dipladenia-WB interface*, Resets).
+- Two mutants survive that no port can show: a push into a full token
+  queue that no input reaches, and the first flop of the ``clk_fab`` reset
+  synchronizer left without its reset. The second only moves the release of
+  ``rst_fab_n`` by one edge, which the specification leaves free.
+- In an RTL simulation that starts from random values at time 0, our bench
+  sees ``pn_valid`` high in reset at 6 ns, because a reset that starts low
+  gives the asynchronous reset flops no edge. A chip-level RTL simulation
+  should start each reset high and then assert it. The sign-off gate-level
+  runs from random and all-ones starts pass.
+- The three SPEF files of the hand-off differ only in their names, because
+  the kit has one set of RC rules, so the slow and fast parasitics are the
+  same extraction.
+- The block is one level with no partition inside, and no script for
+  timing across levels comes with it. A flat chip run reads the hand-off
+  netlist and SPEF.

@@ -8,7 +8,7 @@ master. The same beats go on, unchanged, to the panel interface. It is the
 controller's only writeback path.
 
 The block is hardened as one flat ASAP7 level, ``dipladenia_wb``, at
-1.06 GHz (SS, 0.63 V, 100 C), with about 50,000 cells as placed and 13 SRAM
+1.06 GHz (SS, 0.63 V, 100 C), with about 36,000 cells as placed and 13 SRAM
 macros. What is seen at the ports and in the registers (formats, addresses,
 ready and drop rules, the register map and the effect of each reset) is
 specified in *Dipladenia-WB interface* and is not repeated here.
@@ -50,7 +50,7 @@ Settings cross to ``clk_core`` at frame boundaries, and events cross back.
 Levels
 ------
 
-There is one level, timed flat. At 50,000 cells and 13 macros a flat run
+There is one level, timed flat. At about 36,000 cells and 13 macros a flat run
 fits the machine (about 20 GB), and one clock tree per domain lets us
 schedule offsets anywhere in that domain. No partition is hardened, so there
 are no partition budgets and no timing across levels.
@@ -517,8 +517,135 @@ typical-only SRAM views.
 from AW to B, the AXI side sustains ``OUTSTANDING x 256 B / 0.95 us``,
 which is 8.6 GB/s at 32 and half that at 16. ``OUTSTANDING`` is therefore
 32 or more. The first synthesis at 32 gave 31,845 cells and about 34,400
-placed, well short of the planned 50,000, so we set it to 48, the accepted
-size nearest the plan (12.9 GB/s in flight). AWID (6 bits) allows that.
+placed, well short of the 50,000 cells that the Dipladenia-WB requirements
+estimate, so we set it to 48, its accepted maximum (12.9 GB/s in flight).
+AWID (6 bits) allows that.
+
+*Cell count.* With every unit at full size and ``OUTSTANDING`` at 48, the
+block places 36,351 cells from 30,475 synthesized (runs R6 and R7). The
+planned size is therefore about 36,000 cells as placed. The 50,000 cells
+are the estimate of the Dipladenia-WB requirements, and no logic is added
+or removed to reach them. The clock trees, hold buffers, timing repair and
+scan port gates of the layout add 5,876 cells net.
+
+The synthesized cells go to the top-level units as below. The table is the
+unit section of the synthesis report (``cell_count.txt``) for the netlist
+of run R7, with the cell areas from the kit's LEF. Registers, clock gates
+and macros keep their unit's instance name in the flat netlist. Every other
+gate is counted with the unit that takes most of its outputs, or, where it
+drives only ports, with the unit that drives it.
+
+.. list-table:: Synthesized standard cells by unit, run R7
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+     - registers
+     - macros
+     - cell area (um2)
+   * - ``u_color_converter``
+     - 8,615
+     - 28.3%
+     - 1,214
+     -
+     - 1,222.1
+   * - ``u_write_buffer``
+     - 7,944
+     - 26.1%
+     - 2,029
+     - 8
+     - 1,208.3
+   * - ``u_axi_write_master`` (with ``burst_tracker``)
+     - 4,050
+     - 13.3%
+     - 948
+     -
+     - 591.2
+   * - ``u_drain_fifo``
+     - 2,054
+     - 6.7%
+     - 571
+     - 4
+     - 298.1
+   * - ``u_descriptor_fifo``
+     - 1,954
+     - 6.4%
+     - 856
+     -
+     - 384.4
+   * - ``u_pixel_input``
+     - 1,380
+     - 4.5%
+     - 464
+     -
+     - 218.4
+   * - ``u_settings_cdc``
+     - 1,359
+     - 4.5%
+     - 492
+     -
+     - 219.0
+   * - ``u_register_port``
+     - 1,072
+     - 3.5%
+     - 286
+     -
+     - 154.8
+   * - ``u_panel_fifo``
+     - 839
+     - 2.8%
+     - 212
+     - 1
+     - 116.7
+   * - ``u_pixel_packer``
+     - 540
+     - 1.8%
+     - 136
+     -
+     - 82.9
+   * - ``u_chroma_decimator``
+     - 245
+     - 0.8%
+     - 66
+     -
+     - 37.1
+   * - ``u_panel_output``
+     - 193
+     - 0.6%
+     - 63
+     -
+     - 28.7
+   * - ``u_core_event_cdc``, ``u_fab_event_cdc``
+     - 124
+     - 0.4%
+     - 41
+     -
+     - 19.0
+   * - ``u_link_clear``
+     - 62
+     - 0.2%
+     - 20
+     -
+     - 9.6
+   * - four ``clock_mux`` and four ``reset_sync``
+     - 20
+     - 0.1%
+     - 8
+     -
+     - 4.0
+   * - top level (tie cell and buffers of the constant outputs)
+     - 24
+     - 0.1%
+     -
+     -
+     - 1.7
+   * - total
+     - 30,475
+     - 100%
+     - 7,406
+     - 13
+     - 4,596.1
 
 *Drain FIFO.* 64 beats of 32 bytes are 2 KB, or 8 bursts. The AW waits for
 a whole burst in the FIFO, so the FIFO must hold the burst being sent on W
@@ -760,7 +887,7 @@ Our own scripts cover what sign-off does not measure:
   limit it
 - the Vt mix, hold-buffer area and utilization of the routed layout
 - the synthesized and placed cell counts, recorded in the run table
-  against the planned 50,000
+  against the planned 36,000
 - the floorplan check in CI, which holds the placed design and the flow's
   settings to the floorplan and scan targets
 
