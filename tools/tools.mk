@@ -41,7 +41,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl $(
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
 $(SYNTH_DIR)/cell_count.txt: $(SYNTH_NETLIST) scripts/count_cells.tcl
-	tclsh scripts/count_cells.tcl $< -max_slvt_pct $(SYNTH_MAX_SLVT_PCT) > $@.partial
+	tclsh scripts/count_cells.tcl $< -max_slvt_pct $(SYNTH_MAX_SLVT_PCT) $(addprefix -lef ,$(wildcard $(PLATFORM_DIR)/lef/*.lef)) > $@.partial
 	mv $@.partial $@
 	cat $@
 
