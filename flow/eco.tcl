@@ -107,10 +107,12 @@ source $::env(FLOW_CONFIG_DIR)scan_clock_balance.tcl
 set_mode func
 
 # REPAIR
-# Hold is repaired to 8 ps, because sign-off read the scan shift hold about
-# 4 ps worse than this session on the same layout.
+# Hold is repaired to 12 ps. Sign-off times each corner alone, and its port
+# budgets then count from the register nearest that corner's mean, where this
+# session ranks one register over both corners. On the scan_in ports in scan
+# shift at FF that read 8 ps worse than here.
 repair_design
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 repair_timing -setup
 detailed_placement
 global_route -end_incremental
