@@ -140,7 +140,7 @@ eco-report:
 # DEF and the platform's LEFs.
 IMAGE_VIEWER ?= klayout
 IMAGE_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
-layout_image = mkdir -p $(LOGS) $(dir $(2)); \
+layout_image = @mkdir -p $(LOGS) $(dir $(2)); \
   QT_QPA_PLATFORM=offscreen $(IMAGE_VIEWER) -zz -rd def_file=$(1) -rd png_file=$(2) -rd title="$(3)" \
     -rd lefs="$(IMAGE_LEFS)" -r $(abspath flow/layout_image.py) > $(LOGS)/$(4).log 2>&1; \
   status=$$?; cat $(LOGS)/$(4).log; exit $$status
