@@ -38,11 +38,8 @@ FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 
-# Pictures come from the open viewer, which reads the DEF.
-LAYOUT_VIEWER ?= openroad
-
 .PHONY: synth floorplan place cts route gds eco handoff ci-flow flow-gate check-floorplan \
-        place-report final-report eco-report place-image test-check-floorplan test-flow-gate clean-flow
+        place-report final-report eco-report place-image final-image test-check-floorplan test-flow-gate clean-flow
 
 synth: $(NETLIST)
 
