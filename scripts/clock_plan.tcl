@@ -168,6 +168,7 @@ foreach clock $functional_clocks {
 # GROUP MEMBERS
 # The clock schedule records each scheduled group's sinks.
 set group_of [dict create]
+set group_of_inst [dict create]
 set member_count [dict create]
 set record [open $::env(CLOCK_PLAN_GROUPS)]
 foreach line [split [read $record] \n] {
@@ -184,6 +185,7 @@ foreach line [split [read $record] \n] {
     continue
   }
   dict set group_of [[$inst findITerm $pin_name] getId] $label
+  dict set group_of_inst [$inst getId] $label
   dict incr member_count $label
 }
 close $record
@@ -214,9 +216,11 @@ dict for {label entry} $clock_plan {
   puts $result "plan $label offset [dict get $entry offset]"
 }
 set groups_seen [dict create]
+set pins_of_tree [dict create]
 
 foreach clock $functional_clocks {
   lassign [trace_tree [dict get $tree_root $clock]] sinks pins
+  dict set pins_of_tree $clock $pins
   if {[llength $sinks] == 0} {
     fault "$clock reaches no register"
     continue
@@ -294,6 +298,195 @@ dict for {label count} $member_count {
     fault "no sink of $label lies on a functional clock tree"
   }
 }
+
+# HOLD BUFFERS BY CAUSE
+# Each buffer named by the hold repair is traced forward through the logic to
+# the endpoints it feeds and back to the start points of those paths. Each
+# path gets one cause, and a buffer on paths of several causes is counted
+# under the first of its causes in this order.
+set hold_causes {}
+dict for {label entry} $clock_plan {
+  if {[dict get $entry offset] != 0} {
+    lappend hold_causes $label
+  }
+}
+lappend hold_causes scan between_trees other
+
+# The bl_* ports are timed from the clk_core pin, against the blender port
+# group's early clock.
+set port_roles {scan_* scan bl_* blender_ports}
+
+set domain_of [dict create]
+dict for {clock pins} $pins_of_tree {
+  foreach iterm $pins {
+    dict set domain_of [[$iterm getInst] getId] $clock
+  }
+}
+
+# A start or end point is a role (group label, scan, port or clock) and a
+# functional clock.
+proc port_end {name} {
+  foreach {pattern role} $::port_roles {
+    if {[string match $pattern $name]} {
+      return [list $role ""]
+    }
+  }
+  return {port ""}
+}
+
+proc register_end {inst} {
+  set id [$inst getId]
+  set group [expr {[dict exists $::group_of_inst $id] ? [dict get $::group_of_inst $id] : ""}]
+  set domain [expr {[dict exists $::domain_of $id] ? [dict get $::domain_of $id] : ""}]
+  return [list $group $domain]
+}
+
+proc is_sequential {master} {
+  set name [$master getName]
+  return [expr {[$master isBlock] || [is_register $name] || [string match ICG* $name]}]
+}
+
+set endpoint_memo [dict create]
+proc endpoints_of {net} {
+  set id [$net getId]
+  if {[dict exists $::endpoint_memo $id]} {
+    return [dict get $::endpoint_memo $id]
+  }
+  dict set ::endpoint_memo $id {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [port_end [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    if {![is_sequential [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[endpoints_of [$output getNet]]
+        }
+      }
+    } elseif {$pin_name in {SI SE}} {
+      lappend found {scan ""}
+    } elseif {$pin_name in {CLK clk}} {
+      lappend found {clock ""}
+    } else {
+      lappend found [register_end $inst]
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::endpoint_memo $id $found
+  return $found
+}
+
+set startpoint_memo [dict create]
+proc startpoints_of {net} {
+  set id [$net getId]
+  if {[dict exists $::startpoint_memo $id]} {
+    return [dict get $::startpoint_memo $id]
+  }
+  dict set ::startpoint_memo $id {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found [port_end [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend found {clock ""}
+    } elseif {[is_sequential $master]} {
+      lappend found [register_end $inst]
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[startpoints_of [$input getNet]]
+        }
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::startpoint_memo $id $found
+  return $found
+}
+
+proc path_cause {start end} {
+  lassign $start start_role start_domain
+  lassign $end end_role end_domain
+  foreach cause $::hold_causes {
+    if {$cause eq $start_role || $cause eq $end_role} {
+      return $cause
+    }
+  }
+  if {$start_domain ne "" && $end_domain ne "" && $start_domain ne $end_domain} {
+    return between_trees
+  }
+  return other
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set hold_tally [dict create]
+foreach cause [concat $hold_causes untraced] {
+  dict set hold_tally $cause {0 0.0 0}
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set starts {}
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend starts {*}[startpoints_of [$iterm getNet]]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend ends {*}[endpoints_of [$iterm getNet]]
+    }
+  }
+  set causes {}
+  foreach start $starts {
+    foreach end $ends {
+      lappend causes [path_cause $start $end]
+    }
+  }
+  set causes [lsort -unique $causes]
+  set cause untraced
+  foreach candidate $hold_causes {
+    if {$candidate in $causes} {
+      set cause $candidate
+      break
+    }
+  }
+  if {$cause eq "untraced"} {
+    fault "[$inst getName] lies on no path from a start point to an endpoint"
+  }
+  lassign [dict get $hold_tally $cause] count total shared
+  dict set hold_tally $cause [list [incr count] [expr {$total + $area}] \
+    [expr {$shared + ([llength $causes] > 1)}]]
+}
+set summary {}
+dict for {cause tally} $hold_tally {
+  lassign $tally count total shared
+  if {$cause ne "untraced" || $count > 0} {
+    puts $result [format "hold %s buffers %d area %.3f shared %d" $cause $count $total $shared]
+    lappend summary "$cause $count"
+  }
+}
+puts "clock plan: $mode $corner hold buffers by cause: [join $summary {, }]"
 
 # CLOCK SLEW
 # Every pin from the clock ports to the register clock pins: port buffers,

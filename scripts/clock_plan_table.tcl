@@ -27,7 +27,7 @@ foreach path $argv {
   set file [open $path]
   set lines [split [string trim [read $file]] \n]
   close $file
-  set run [dict create domains {} groups {} plans {} slews {} faults {} verdict ""]
+  set run [dict create domains {} groups {} plans {} slews {} hold {} faults {} verdict ""]
   foreach line $lines {
     set words [split $line]
     switch -- [lindex $words 0] {
@@ -62,6 +62,16 @@ foreach path $argv {
         if {[lindex $words 1] ne "skipped"} {
           dict set run slews [lindex $words 1] [dict create {*}[lrange $words 2 end]]
         }
+      }
+      hold {
+        set fields [lrange $words 2 end]
+        if {[llength $fields] != 6} {
+          stop "cannot read '$line' in $path"
+        }
+        foreach key {buffers area shared} {
+          number [dict get $fields $key] $path
+        }
+        dict set run hold [lindex $words 1] [dict create {*}$fields]
       }
       fault {
         dict lappend run faults [join [lrange $words 1 end]]
@@ -101,6 +111,38 @@ foreach key {hold_buffers hold_buffer_area_um2 hold_buffer_pct standard_cell_are
     stop "$cell_mix_path gives no $key"
   }
   number [dict get $cell_mix $key] $cell_mix_path
+}
+
+# HOLD BUFFERS BY CAUSE
+# Every run traces the same layout, so the runs must agree, and together the
+# causes must hold every buffer that the cell mix counts.
+set hold_by_cause [dict get [lindex $runs 0] hold]
+if {[dict size $hold_by_cause] == 0} {
+  stop "[lindex $argv 0] gives no hold buffers by cause"
+}
+foreach run $runs path $argv {
+  if {[dict get $run hold] ne $hold_by_cause} {
+    stop "$path gives other hold buffers by cause than [lindex $argv 0]"
+  }
+}
+set hold_count 0
+set hold_area 0.0
+dict for {cause tally} $hold_by_cause {
+  incr hold_count [dict get $tally buffers]
+  set hold_area [expr {$hold_area + [dict get $tally area]}]
+}
+if {[dict exists $hold_by_cause untraced]} {
+  set untraced [dict get $hold_by_cause untraced buffers]
+  set message "$untraced [expr {$untraced == 1 ? "hold buffer is" : "hold buffers are"}] on no traced path"
+  puts "clock plan: FAIL $message"
+  lappend faults $message
+}
+if {$hold_count != [dict get $cell_mix hold_buffers]
+    || abs($hold_area - [dict get $cell_mix hold_buffer_area_um2]) > 0.01} {
+  set message [format "hold buffers by cause add up to %d (%.2f um2), the cell mix counts %d (%.2f um2)" \
+    $hold_count $hold_area [dict get $cell_mix hold_buffers] [dict get $cell_mix hold_buffer_area_um2]]
+  puts "clock plan: FAIL $message"
+  lappend faults $message
 }
 
 # TABLE
@@ -204,6 +246,36 @@ append text [list_table "Hold buffers" \
   [list [list [dict get $cell_mix hold_buffers] [format "%.1f" [dict get $cell_mix hold_buffer_area_um2]] \
     [format "%.1f" [dict get $cell_mix standard_cell_area_um2]] \
     [format "%.2f%%" [dict get $cell_mix hold_buffer_pct]]]]]
+
+append text "Each hold buffer is traced forward through the logic to the endpoints that\n"
+append text "it feeds and back to the start points of those paths. A path into or out\n"
+append text "of a scheduled group's sinks belongs to that group, and the ``bl_*`` port\n"
+append text "paths belong to ``blender_ports``. Scan paths end at an SI or SE pin or a\n"
+append text "scan port, or start at a scan port. A path between flops or macros of\n"
+append text "different functional trees is timed for hold only in scan shift, where\n"
+append text "every tree hangs from ``scan_clk``. A buffer on paths of several causes is\n"
+append text "counted once, under the first of them in the order of the table, and the\n"
+append text "last column gives how many of a row's buffers also lie on paths of a\n"
+append text "later cause.\n\n"
+set cause_names {
+  scan "scan paths"
+  between_trees "functional paths between trees (scan shift)"
+  other "other paths (same tree, ports, resets)"
+  untraced "on no traced path"
+}
+set rows {}
+dict for {cause tally} $hold_by_cause {
+  if {[dict exists $cause_names $cause]} {
+    set name [dict get $cause_names $cause]
+  } else {
+    set name [format "``%s`` (%.0f ps early)" $cause [dict get [lindex $runs 0] plans $cause]]
+  }
+  lappend rows [list $name [dict get $tally buffers] [format "%.1f" [dict get $tally area]] \
+    [dict get $tally shared]]
+}
+lappend rows [list total $hold_count [format "%.1f" $hold_area] ""]
+append text [list_table "Hold buffers by cause" \
+  {cause buffers "area (um2)" "also on later causes"} $rows]
 
 if {[llength $faults] > 0} {
   append text "Misses of this layout:\n\n"

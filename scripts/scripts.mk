@@ -73,7 +73,8 @@ $(CLOCK_PLAN_DIR)/%.txt: FORCE
 	  CLOCK_PLAN_OUT=$(abspath $@) > /dev/null
 
 # The table shows the hold-buffer area from the cell mix, whose verdict
-# belongs to its own target.
+# belongs to its own target, and the runs' hold buffers by cause must add up
+# to its count and area.
 $(OWN_DIR)/cell_mix.txt: FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
