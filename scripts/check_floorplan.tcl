@@ -192,6 +192,8 @@ foreach inst [$block getInsts] {
 
 # PINS
 # Each interface on its edge, its middle within 5% of the edge's centre.
+# scan_clk is left out of the middle: it stands within 5% of the west end of
+# the south edge, nearest the clk_core clock mux.
 set interfaces {
   west  {clk_core rst_core_n bl_*}
   east  {clk_pix rst_pix_n pn_*}
@@ -225,6 +227,12 @@ foreach {edge patterns} $interfaces {
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
     if {$layer < 1 || $layer > 7} {
       fault "port $name is not on M1 to M7"
+    }
+    if {$name eq "scan_clk"} {
+      if {$position - [$die xMin] > 0.05 * [$die dx]} {
+        fault "scan_clk is not at the west end of the south edge"
+      }
+      continue
     }
     if {$low eq "" || $position < $low} {
       set low $position
@@ -450,7 +458,8 @@ if {$missing > 0} {
   fault "$missing scan flops are on no chain"
 }
 
-# scan_en reaches the scan flops and clock gates through a buffer tree.
+# scan_en reaches the scan flops and clock gates through a tree of buffers or
+# inverter pairs.
 set queue [list [[$block findBTerm scan_en] getNet]]
 set buffers 0
 set widest 0
@@ -462,7 +471,7 @@ while {[llength $queue] > 0} {
       continue
     }
     incr loads
-    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
       incr buffers
       lappend queue [[[$iterm getInst] findITerm Y] getNet]
     }
