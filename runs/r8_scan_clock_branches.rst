@@ -113,7 +113,7 @@ Figure                     R7          R8
 ``clk_fab`` shift (ps)     322.0       295.6
 ``clk_pix`` shift (ps)     333.1       286.5
 ``clk_cfg`` shift (ps)     344.6       287.8
-``clk_core`` func (ps)     253.4       262.9
+``clk_core`` func (ps)     252.6       262.9
 ``clk_core`` mux, shift    144.0       92.2
 Banks early (ps)           67.1        78.3
 Blender ports early (ps)   135.9       129.5
