@@ -53,8 +53,8 @@ Pins
 
 Each functional interface has one edge, with its pins in one group centred
 on that edge and its clock pin in the middle of the group. The scan pins
-share the south edge with the register port, and ``scan_clk`` need not
-stand in their group. The tables below are generated from the final layout,
+share the south edge with the register port, and ``scan_clk`` stands
+apart at the west end of that edge, nearest the ``clk_core`` mux. The tables below are generated from the final layout,
 so they change with it. Positions are pin centres in um from the die's
 lower left corner, along the edge. West and east pins are listed from north
 to south, north and south pins from west to east, and a bus that runs in
@@ -390,9 +390,6 @@ Known weaknesses
 - Hold margin at FF is thin (*Dipladenia-WB*, Targets and results), and the
   port budgets count on a minimum delay of 0 outside. The chip must not
   deliver an input earlier than that against our clock.
-- Insertion in ``shift`` is close to its 350 ps limit, nearest in
-  ``clk_cfg`` (Insertion delay above). The scan port budgets count from the
-  mean arrival, so the chip's scan clock path must allow for it.
 - A frame cut by a lone ``rst_core_n`` before any of its bursts reached the
   AXI side is lost without a FRAME_DROPPED flag. Software that resets the
   core alone must treat the frame in progress as lost

@@ -774,6 +774,10 @@ The outline is a 3:2 rectangle with its long edges north and south.
 - Pins are placed by script from the port names, each interface centred on
   its edge with its clock pin in the middle of the group. West and east
   pins are on M4, north and south pins on M5.
+- ``scan_clk`` stands apart at the west end of the south edge, the point of
+  that edge nearest the ``clk_core`` mux. In scan shift it feeds every tree
+  through its mux, and the ``clk_core`` tree is the deepest, so its branch
+  is made the shortest.
 - Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps across
   the core and over the macros to their M4 supply pins, M7 straps, and an
   M8 and M9 mesh that carries the block's VDD and VSS pins on M9.
@@ -795,8 +799,17 @@ Three groups of ``clk_core`` sinks are planned:
   tree because the loop had 96 ps of setup slack
 
 The ``clk_core`` tree uses SLVT buffers and is planned at a mean insertion
-of 280 ps or less. Other trees use LVT. The groups, their offsets and the
-achieved latencies are kept in *Dipladenia-WB clock plan*.
+of 300 ps or less by the placement estimate, which reads about 25 ps more
+than the routed tree. Other trees use LVT. The groups, their offsets and
+the achieved latencies are kept in *Dipladenia-WB clock plan*.
+
+In scan shift each mux takes ``scan_clk`` through a buffer of its own beside
+the ``scan_clk`` pin. The branches to the ``clk_fab``, ``clk_pix`` and
+``clk_cfg`` muxes run along the core's edge with a repeater every 65 um.
+Shift adds about 40 ps to the ``clk_core`` tree, the length of its branch,
+and the last stage delays the other branches to the latest tree's mean, so
+that the functional paths between trees, which stay timed for hold in scan
+shift, see trees that arrive together.
 
 Vt and area
 ~~~~~~~~~~~
