@@ -85,23 +85,23 @@ The hold repair names every buffer that it inserts ``hold<N>``. The
 clock-plan script traces each of them through the layout to the endpoints
 that it feeds and back to the start points of those paths, and gives them by
 cause in the last table below. Their total must equal the cell mix, or the
-clock plan fails. In the R7 layout the 3,046 hold buffers (249.8 um2, 4.39%
-of the standard-cell area) sit as follows.
+clock plan fails. In the final layout (runs R8 and R9) the 2,928 hold
+buffers (232.6 um2, 4.08% of the standard-cell area) sit as follows.
 
-- Only 29 are on bank inputs, so the 70 ps bank offset does what it was set
+- None is on a bank input, so the 70 ps bank offset does what it was set
   for.
-- 984 belong to the blender port group. They are on the ``bl_*`` input
+- 1,172 belong to the blender port group. They are on the ``bl_*`` input
   paths, whose minimum input delay of 0 counts from the ``clk_core`` pin,
   and on the paths that the group's flops launch 140 ps early into the main
   tree and into the scan chains. A change of offset moves buffers between
   the two, because the early clock eases hold at the inputs and tightens it
   on the launches.
-- 1,170 are on functional paths between trees, which are timed for hold
-  only in scan shift. 977 of them also lie on paths within one tree, so
-  this row is an upper bound on what better balanced trees in scan shift
-  would save.
-- 326 are on scan paths, and the other 537 are mostly on output port
-  paths.
+- 875 are on scan paths.
+- 728 are on functional paths between trees, which are timed for hold only
+  in scan shift. 610 of them also lie on paths within one tree, so this row
+  is an upper bound on what better balanced trees in scan shift would save.
+- The other 153 are on paths within one tree, at the ports and at the
+  resets.
 
 A buffer on paths of several causes is counted under the first of them in
 the order of the table.

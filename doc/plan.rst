@@ -522,11 +522,12 @@ estimate, so we set it to 48, its accepted maximum (12.9 GB/s in flight).
 AWID (6 bits) allows that.
 
 *Cell count.* With every unit at full size and ``OUTSTANDING`` at 48, the
-block places 36,351 cells from 30,475 synthesized (runs R6 and R7). The
-planned size is therefore about 36,000 cells as placed. The 50,000 cells
-are the estimate of the Dipladenia-WB requirements, and no logic is added
-or removed to reach them. The clock trees, hold buffers, timing repair and
-scan port gates of the layout add 5,876 cells net.
+block places 36,333 cells from 30,475 synthesized (runs R8 and R9, and
+36,351 in R6 and R7). The planned size is therefore about 36,000 cells as
+placed. The 50,000 cells are the estimate of the Dipladenia-WB
+requirements, and no logic is added or removed to reach them. The clock
+trees, hold buffers, timing repair and scan port gates of the layout add
+5,858 cells net.
 
 The synthesized cells go to the top-level units as below. The table is the
 unit section of the synthesis report (``cell_count.txt``) for the netlist
