@@ -80,26 +80,137 @@ eco: $(SHIFT_SDC)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # HAND-OFF VIEWS
-# Each corner's timing view and parasitics are written in a session that holds
-# only that corner's libraries, from constraints without the port driving
-# cells, which the integrating level supplies itself.
+# Each corner's timing view is written in a session that holds only that
+# corner's libraries, from constraints without the port driving cells, which
+# the integrating level supplies itself. The parasitics come from the open
+# extractor on the final DEF, because the router's own extraction is not the
+# one that sign-off times (hold at SS 0.66 ps apart on R7). The constraints of
+# each mode and corner are written with every port delay resolved on the final
+# layout, so that they read without the sign-off installation.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_THREADS ?= 4
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_STA ?= sta
+HANDOFF_OUT = $(abspath $(HANDOFF_DIR))
+HANDOFF_DEF = $(ECO_RESULTS)/6_final.def
+HANDOFF_LOGS = $(HANDOFF_OUT)/logs
+HANDOFF_RUN = $(MAKE) $(FLOW_ARGS) FLOW_VARIANT=eco NUM_CORES=1 LOG_DIR=$(HANDOFF_LOGS) run
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_mode_sdc = $(abspath $(if $(filter shift,$(call handoff_mode,$(1))),$(SHIFT_SDC),$(FLOW_SDC)))
+
+.PHONY: handoff handoff-check test-handoff-check
+
 handoff: $(SHIFT_SDC)
 	test -f $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
+	test -f $(HANDOFF_DEF)
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_OUT)/$(DESIGN)_func.sdc $(HANDOFF_OUT)/$(DESIGN)_shift.sdc
+	$(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_OPENROAD) RUN_SCRIPT=$(abspath flow/handoff_parasitics.tcl) \
+	  RUN_LOG_NAME_STEM=parasitics HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(DESIGN)_slow.spef > /dev/null
+	for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
+	  cp $(HANDOFF_OUT)/$(DESIGN)_slow.spef $(HANDOFF_OUT)/$(DESIGN)_$$corner.spef || exit 1; \
+	done
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) \
+	  $(FLOW) FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) \
 	    RUN_LOG_NAME_STEM=8_handoff_$$corner CORNERS=$$corner HANDOFF_CORNER=$$corner \
-	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN)_views.sdc \
+	    HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN)_views.sdc \
 	    || exit 1; \
 	done
+	$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) $(HANDOFF_SDCS)
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(FLOW_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
 	ls -l $(HANDOFF_DIR)
+
+# One session for each mode and corner, holding that corner alone.
+$(HANDOFF_OUT)/$(DESIGN)_%.sdc: FORCE
+	@rm -f $@
+	$(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_OPENROAD) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) \
+	  RUN_LOG_NAME_STEM=sdc_$* HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$*) HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(call handoff_corner,$*).spef HANDOFF_OUT=$@ > /dev/null
+
+# READ-BACK
+# The views are read in fresh sessions, as the integrating level reads them:
+# the LEF against the final DEF, the timing views in a trial top, and the
+# netlist with the SPEF and the resolved constraints. Each is held against the
+# block's own timing of the final layout with the flow's constraints, and the
+# last also against the sign-off run's report. Damage cases reuse the block's
+# sessions of the last full read-back (HANDOFF_BLOCK).
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+HANDOFF_READBACK = $(HANDOFF_OUT)/readback
+HANDOFF_BLOCK ?= $(HANDOFF_READBACK)
+HANDOFF_BLOCK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK)/block_$(mode)_$(corner).tsv))
+HANDOFF_VIEW_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READBACK)/views_$(mode)_$(corner).tsv)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READBACK)/top_$(corner).tsv)
+HANDOFF_CASES = $(wildcard tests/cases/handoff/*.sed)
+HANDOFF_CASES_DIR = $(abspath $(HANDOFF_DIR))_cases
+
+handoff-check:
+	@test -f $(HANDOFF_OUT)/$(DESIGN).lef
+	@test -f $(HANDOFF_SIGNOFF_REPORT) || { echo "handoff check: FAIL no sign-off report $(HANDOFF_SIGNOFF_REPORT)"; exit 1; }
+	@mkdir -p $(HANDOFF_READBACK) $(HANDOFF_BLOCK)
+	$(if $(filter $(HANDOFF_READBACK),$(HANDOFF_BLOCK)),rm -f $(HANDOFF_BLOCK_RUNS))
+	@$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) $(HANDOFF_BLOCK_RUNS) $(HANDOFF_VIEW_RUNS)
+	python3 scripts/handoff_check.py --design $(DESIGN) --views $(HANDOFF_OUT) --def $(HANDOFF_DEF) \
+	  --block $(HANDOFF_BLOCK) --readback $(HANDOFF_READBACK) --signoff $(HANDOFF_SIGNOFF_REPORT) \
+	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --out $(HANDOFF_OUT)/readback.rst
+
+$(HANDOFF_BLOCK)/block_%.tsv:
+	$(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_OPENROAD) LOG_DIR=$(@D) RUN_SCRIPT=$(abspath scripts/handoff_timing.tcl) \
+	  RUN_LOG_NAME_STEM=block_$* HANDOFF_SESSION=block HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(call handoff_corner,$*).spef \
+	  HANDOFF_SDC=$(call handoff_mode_sdc,$*) HANDOFF_OUT=$@ \
+	  HANDOFF_TOP_SDC=$(if $(filter func,$(call handoff_mode,$*)),$(@D)/top_$(call handoff_corner,$*).sdc) > /dev/null
+
+$(HANDOFF_READBACK)/views_%.tsv: FORCE
+	@rm -f $@
+	$(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_STA) LOG_DIR=$(@D) RUN_SCRIPT=$(abspath scripts/handoff_timing.tcl) \
+	  RUN_LOG_NAME_STEM=views_$* HANDOFF_SESSION=views HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v HANDOFF_SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(call handoff_corner,$*).spef \
+	  HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN)_$*.sdc HANDOFF_OUT=$@ > /dev/null
+
+# The trial top takes the block's budgets from the block's session of the
+# same corner, so it waits for that session.
+$(HANDOFF_READBACK)/top_%.tsv: $(HANDOFF_BLOCK)/block_func_%.tsv FORCE
+	@rm -f $@
+	python3 scripts/handoff_top.py $(HANDOFF_OUT)/$(DESIGN)_$*.lib $(DESIGN) $(@D)/top_$*.v
+	$(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_STA) LOG_DIR=$(@D) RUN_SCRIPT=$(abspath scripts/handoff_timing.tcl) \
+	  RUN_LOG_NAME_STEM=top_$* HANDOFF_SESSION=top HANDOFF_CORNER=$* \
+	  HANDOFF_LIBERTY=$(HANDOFF_OUT)/$(DESIGN)_$*.lib HANDOFF_TOP_NETLIST=$(@D)/top_$*.v \
+	  HANDOFF_SDC=$(HANDOFF_BLOCK)/top_$*.sdc HANDOFF_OUT=$@ > /dev/null
+
+# Each case damages one view in a copy of the hand-off folder (its
+# 'Damages:' line names the file) and must make the read-back fail with
+# every 'Expected:' line that it gives.
+test-handoff-check:
+	@test -n "$(HANDOFF_CASES)"
+	@test -f $(word 1,$(HANDOFF_BLOCK_RUNS)) || { echo "test-handoff-check: run make handoff-check first"; exit 1; }
+	@for case in $(HANDOFF_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(HANDOFF_CASES_DIR)/$$name; \
+	  damaged=$$(sed -n 's/^# Damages: //p' $$case); \
+	  test -n "$$damaged" && test -f $(HANDOFF_OUT)/$$damaged || { echo "NO DAMAGE: $$case"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  for file in $(HANDOFF_OUT)/*; do test -f $$file && ln -s $$file $$dir/; done; \
+	  rm -f $$dir/readback.rst $$dir/$$damaged; sed -f $$case $(HANDOFF_OUT)/$$damaged > $$dir/$$damaged; \
+	  if cmp -s $$dir/$$damaged $(HANDOFF_OUT)/$$damaged; then echo "NO DAMAGE: $$case left $$damaged as it was"; exit 1; fi; \
+	  if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$$dir HANDOFF_BLOCK=$(HANDOFF_READBACK) \
+	      > $$dir/run.log 2>&1; then \
+	    echo "NOT CAUGHT: $$case passed"; exit 1; \
+	  fi; \
+	  sed -n 's/^# Expected: //p' $$case | while read -r expected; do \
+	    grep -qF -- "$$expected" $$dir/run.log || { echo "NOT CAUGHT: $$case ($$expected)"; exit 1; }; \
+	  done || exit 1; \
+	  echo "caught $$case: $$(grep -m1 -F 'handoff check: FAIL' $$dir/run.log)"; \
+	done
+
+FORCE:
 
 # CONTINUOUS INTEGRATION
 # Through global and detailed placement, then the gate on constraints,
@@ -209,11 +320,11 @@ ci-equivalence:
 
 # SIGN-OFF
 # Every result from the RTL: synthesis, the layout to GDS and the last stage,
-# then the whole sign-off run, the own checks, the integration tables and the
-# hand-off views. These parts run whatever the others give, so that no
-# failure hides another, and the target fails at the end naming each part
-# that failed.
-SIGNOFF_PARTS = signoff-check own-checks integration-tables handoff
+# then the whole sign-off run, the own checks, the integration tables, the
+# hand-off views and their read-back. These parts run whatever the others
+# give, so that no failure hides another, and the target fails at the end
+# naming each part that failed.
+SIGNOFF_PARTS = signoff-check own-checks integration-tables handoff handoff-check
 .PHONY: signoff signoff-layout signoff-check
 signoff: signoff-layout
 	$(call own_run_all,$(SIGNOFF_PARTS),make signoff)
