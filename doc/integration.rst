@@ -24,24 +24,36 @@ Hand-off views
    * - GDS
      - the routed block after the last stage, the cells' layouts merged
    * - LEF
-     - outline, pins, obstructions on M1 to M7, supply pins on M9
+     - outline, pins, obstructions on M1 to M8, supply pins on M9 left
+       open for the chip's connection
    * - Liberty
      - timing views of the block at SS, TT and FF, each written in a session
        holding only that corner, from constraints without the port driving
-       cells
+       cells, with the clock-to-output arcs scaled by the constraints'
+       derates (1.05 late, 0.95 early), which the writer leaves out of them
    * - netlist
      - the final Verilog netlist with scan stitched
    * - SPEF
-     - extracted parasitics of the routed block, one file a corner
+     - parasitics of the routed block from the open extractor, the same
+       extraction that sign-off times, one file a corner
    * - SDC
-     - one file for each mode (``func`` and ``shift``), with the common
-       uncertainty, derates, drivers and loads written in
+     - one file for each mode and corner (``dipladenia_wb_func_slow.sdc``
+       and so on), with the common uncertainty, derates, drivers and loads
+       written in, clocks propagated, and every port delay resolved to its
+       clock and reference register as sign-off reads it at that corner
 
 ``make handoff`` writes all of them into ``build/handoff`` from the last
-stage's layout (``make signoff`` ends with it). The three SPEF files differ
-only in their names, because the kit has one set of RC rules. The Liberty
-views are tighter than the block on the clock-domain crossings, because the
-writer leaves out exceptions given with ``-through`` and ``-to``.
+stage's layout, and ``make handoff-check`` reads them back in fresh timer
+sessions, as an integrating level would (``make signoff`` runs both). The
+SDCs read in a plain timer session with only these views and the kit's
+libraries. A port delay that counts from the mean clock arrival names the
+register nearest that mean at its corner, which differs between corners, so
+each corner has its own SDC. The three SPEF files differ only in their
+names, because the kit has one set of RC rules. The Liberty views are
+tighter than the block on the clock-domain crossings, because the writer
+leaves out exceptions given with ``-through`` and ``-to``, and they merge
+every endpoint of a port into one arc. The read-back and its figures are
+recorded in the run records (hand-off read-back).
 
 The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64``
 and ``fakeregfile_128x64``. Their Liberty views are typical only, so each
