@@ -66,8 +66,8 @@ Pins
 Each functional interface has one edge, with its pins in one group centred
 on that edge and its clock pin in the middle of the group. The scan pins
 share the south edge with the register port, and ``scan_clk`` stands
-apart at the west end of that edge, nearest the ``clk_core`` mux. The tables below are generated from the final layout,
-so they change with it. Positions are pin centres in um from the die's
+apart at the west end of that edge, nearest the ``clk_core`` mux. The
+tables below are generated from the final layout, so they change with it. Positions are pin centres in um from the die's
 lower left corner, along the edge. West and east pins are listed from north
 to south, north and south pins from west to east, and a bus that runs in
 order is given by its first and last pin. The pin shapes themselves are in
