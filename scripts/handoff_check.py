@@ -12,8 +12,13 @@ WORST_PORTS = 3
 EXACT = 0.0015          # ps, the sessions print three decimals
 # Timing-view arcs are tables interpolated at the top's own slews and loads,
 # and the top's port driver sees the view's pin capacitance in place of the
-# block's port net.
-VIEW_TOLERANCE = 4.0    # ps
+# block's port net. A view may also read less slack than the block, because
+# one arc holds the worse edge of every endpoint of the port: on the R9 layout
+# pn_ready's view took the falling edge at 326.6 ps of setup, where the
+# block's worst path rises and needs 320.0 ps. That errs on the safe side for
+# the chip, so it has a wider bound than a view that reads more slack.
+VIEW_TOLERANCE = 4.0    # ps, view reads more slack than the block
+VIEW_PESSIMISM = 10.0   # ps, view reads less slack than the block
 
 faults = []
 
@@ -267,7 +272,7 @@ def check_timing_view(args, corner, block, top, accepted):
                         ('output', 'setup'): mean - late, ('output', 'hold'): early - mean}[key[:2]]
         difference = top['port'][key][0] - slack
         residual = difference - expected
-        if abs(residual) <= VIEW_TOLERANCE:
+        if -VIEW_PESSIMISM <= residual <= VIEW_TOLERANCE:
             worst = max(worst, abs(residual))
             continue
         # A view merges every endpoint of a port into one arc, so a port
@@ -366,8 +371,9 @@ def main():
             'Each corner\'s view in a top that wires every port out and sets the budgets, with the mean insertion of '
             'the block\'s clock added where a budget counts from the mean arrival. Expected is the part that the '
             'block\'s own timing takes from the reference pin\'s derated arrival (late for setup, early for hold) in '
-            'place of the mean. Residuals must stay within %.1f ps. Mean insertion with the reference pin\'s early '
-            'and late arrival, in ps:' % VIEW_TOLERANCE, '']
+            'place of the mean. A residual must stay within %.1f ps where the view reads more slack than the block, '
+            'and within %.1f ps where it reads less. Mean insertion with the reference pin\'s early '
+            'and late arrival, in ps:' % (VIEW_TOLERANCE, VIEW_PESSIMISM), '']
     table(out, ['corner', 'largest residual held', 'clk_fab', 'clk_pix', 'clk_cfg'], summary)
     table(out, ['corner', 'port', 'check', 'block', 'top', 'difference', 'expected', 'residual'], rows)
     out += ['Ports away from the worst whose residual is larger. The view merges all endpoints of a port into one '
