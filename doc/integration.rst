@@ -52,7 +52,10 @@ each corner has its own SDC. The three SPEF files differ only in their
 names, because the kit has one set of RC rules. The Liberty views are
 tighter than the block on the clock-domain crossings, because the writer
 leaves out exceptions given with ``-through`` and ``-to``, and they merge
-every endpoint of a port into one arc. The read-back and its figures are
+every endpoint of a port into one arc. In a trial top the views are held to
+at most 4 ps more and 10 ps less slack than the block's own timing of the
+same port. ``pn_ready``'s setup view reads 5 to 6 ps less, because it holds
+the falling edge where the block's worst path rises. The read-back and its figures are
 recorded in the run records (hand-off read-back).
 
 The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64``

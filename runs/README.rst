@@ -25,9 +25,14 @@ R5         sign-off      +61.5   0     +5.5   6         0    5,683    36,341  ``
 R6         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``r6_hold_margin.rst``
 R7         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``r7_clean_signoff.rst``
 R8         sign-off      +44.7   0     +10.2  23        0    5,701    36,333  ``r8_scan_clock_branches.rst``
+R9         sign-off      +44.7   0     +10.2  23        0    5,701    36,333  ``r9_clean_signoff.rst``
+R10        release       +44.7   0     +10.2  23        0    5,701    36,333  ``r10_release.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
 with ``OUTSTANDING`` at 48 (31,996 synthesized cells), and R5 to R8 the
-netlist of the RTL that followed (30,475 cells). ``signoff.csv`` holds the
-figures of the R8 sign-off, written by ``signoff run --record``.
+netlist of the RTL that followed (30,475 cells). R9 and R10 are
+``make signoff`` from clean checkouts, and rebuilt the R8 layout unchanged.
+``signoff.csv`` holds the figures of the R8 sign-off, written by
+``signoff run --record``, which R9 and R10 matched. The read-back of the
+hand-off views on the R7 layout is recorded in ``handoff_readback.rst``.
