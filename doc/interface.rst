@@ -178,7 +178,8 @@ The same happens to a frame cut by a geometry error, to a frame whose first
 beat finds the frame queue full or the buffer holding a frame of another
 layout while the panel is live, to a tile-order frame whose format has 16
 bits per pixel or whose height is not a multiple of 4 (dropped at its first
-beat, nothing written), and to a frame cut by a reset (see Resets).
+beat, nothing written), and to a frame cut by a reset (see Resets, Frames
+cut by a core reset).
 
 In tile order a drop leaves a band incomplete. The block writes the tiles of
 that band that are complete, discards the rest, and restarts its tile layout
@@ -484,11 +485,11 @@ logic behind it is in reset.
    * - ``rst_core_n``
      - ``bl_ready`` low. The write buffer, pipeline and active and pending
        settings are cleared (to reset values: writeback and panel off). The
-       AXI side finishes the bursts it has issued, with their W beats and B
-       responses, discards the rest and raises FRAME_DROPPED if a frame was
-       open there (one with a burst issued or a descriptor waiting). A
-       frame none of whose bursts had reached the AXI side is lost without
-       a flag. The panel side sends the beat it holds, then discards the
+       AXI side issues every burst whose descriptor has reached it (all its
+       beats are then in the drain FIFO), finishes them with their W beats
+       and B responses, and then clears. FRAME_DROPPED is raised once if
+       the reset cut one or more writeback frames (see Frames cut by a core
+       reset). The panel side sends the beat it holds, then discards the
        FIFO. Frames after the reset use the reset settings until software
        writes UPDATE again; a transfer already pending is taken again.
    * - ``rst_fab_n``
@@ -507,6 +508,59 @@ logic behind it is in reset.
        ``clk_core`` edges after the UPDATE write reaches it) is still applied
        at the next frame start; a reset before that loses the set. Events in
        transfer may be set after the reset ends.
+
+Frames cut by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A writeback frame is open from the ``clk_core`` edge at which its first beat
+is accepted with writeback enabled until one of these:
+
+- its last burst's descriptor has reached the AXI side, after which the
+  frame ends with FRAME_DONE (or AXI_ERROR and FRAME_DONE) even across a
+  core reset;
+- the frame is dropped for one of the reasons under Drop, which raises
+  FRAME_DROPPED at that point.
+
+A lone ``rst_core_n`` cuts every frame that is open when it is asserted.
+If it cuts one or more, FRAME_DROPPED is raised once for all of them, and a
+read of EVENTS whose ``cfg_req`` rises 20 ``clk_cfg`` cycles or more after
+``rst_core_n`` was asserted sees it. No frame that the reset cut raises
+FRAME_DONE afterwards, and a frame that has already raised FRAME_DONE or
+FRAME_DROPPED raises nothing more because of the reset. A core reset with no
+writeback frame open (writeback off, a panel-only frame, between frames, or
+during an earlier core reset's clear) raises nothing. The bound assumes the
+nominal ``clk_core`` and ``clk_fab`` periods and covers an event transfer
+to ``clk_cfg`` that was already under way.
+
+A first beat presented at the ``clk_core`` edge at which the reset is
+first seen may open a frame or not, since the reset is asynchronous; either
+way FRAME_DROPPED is raised at most once. The same holds for a frame that
+the block drops for its own reason in that edge, or whose FRAME_DROPPED
+has not yet left ``clk_core`` (up to about 60 ns after the drop while
+another event transfer is under way): the core reset can lose that flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - other reset, asserted together with ``rst_core_n`` or within the
+       20-cycle bound
+     - outcome for the cut frames
+   * - ``rst_cfg_n``
+     - EVENTS is cleared by the register reset. The flag is set after
+       ``rst_cfg_n`` ends if it was still in transfer, and is lost if the
+       register side had already taken it.
+   * - ``rst_fab_n``
+     - The AXI side abandons its bursts as for a lone ``rst_fab_n``. The
+       flag is raised only if the AXI side had already seen the core reset
+       before its own reset, and it can still be lost with the AXI side's
+       event transfer.
+   * - ``rst_pix_n``
+     - no effect on the flag
+
+Release 1.0 raised FRAME_DROPPED on a core reset only for a frame with a
+burst issued or a descriptor waiting on the AXI side, and discarded those
+descriptors; a frame none of whose bursts had reached the AXI side was lost
+without a flag.
 
 All four together return the block to its reset state. Every control output
 (``bl_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
