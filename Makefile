@@ -88,15 +88,17 @@ eco: $(SHIFT_SDC)
 # each mode and corner are written with every port delay resolved on the final
 # layout, so that they read without the sign-off installation.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_VARIANT ?= eco
+HANDOFF_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_OPENROAD ?= openroad
 HANDOFF_STA ?= sta
 HANDOFF_OUT = $(abspath $(HANDOFF_DIR))
-HANDOFF_DEF = $(ECO_RESULTS)/6_final.def
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_LOGS = $(HANDOFF_OUT)/logs
-HANDOFF_RUN = $(MAKE) $(FLOW_ARGS) FLOW_VARIANT=eco NUM_CORES=1 LOG_DIR=$(HANDOFF_LOGS) run
+HANDOFF_RUN = $(MAKE) $(FLOW_ARGS) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=1 LOG_DIR=$(HANDOFF_LOGS) run
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).sdc))
 
 handoff_mode = $(word 1,$(subst _, ,$(1)))
@@ -106,7 +108,7 @@ handoff_mode_sdc = $(abspath $(if $(filter shift,$(call handoff_mode,$(1))),$(SH
 .PHONY: handoff handoff-check test-handoff-check
 
 handoff: $(SHIFT_SDC)
-	test -f $(ECO_RESULTS)/6_final.gds
+	test -f $(HANDOFF_RESULTS)/6_final.gds
 	test -f $(HANDOFF_DEF)
 	mkdir -p $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_OUT)/$(DESIGN)_func.sdc $(HANDOFF_OUT)/$(DESIGN)_shift.sdc
@@ -118,14 +120,14 @@ handoff: $(SHIFT_SDC)
 	done
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/$(DESIGN)_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(FLOW) FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) \
+	  $(FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) \
 	    RUN_LOG_NAME_STEM=8_handoff_$$corner CORNERS=$$corner HANDOFF_CORNER=$$corner \
 	    HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN)_views.sdc \
 	    || exit 1; \
 	done
 	$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) $(HANDOFF_SDCS)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
 	ls -l $(HANDOFF_DIR)
 
 # One session for each mode and corner, holding that corner alone.
@@ -296,13 +298,14 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/reports $(FLOW_WORK)/logs $(FLOW_WORK)/objects
 
 # TEST COMMAND
-# The function checks of the sign-off command, the flow through placement and
+# The function checks of the sign-off command for release 1.0 and for the
+# release 1.1 ECO, the flow through placement and
 # its gate, the early sign-off of the placed design, equivalence of the
 # placed netlist with the RTL, the floorplan check and the unit tests.
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function ci-flow ci-early ci-equivalence check-floorplan
+ci: ci-unit ci-function eco1-function ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh
@@ -336,3 +339,87 @@ signoff-layout:
 
 signoff-check:
 	signoff run signoff/$(DESIGN).toml -v
+
+# RELEASE 1.1 ECO
+# The patches in eco/ are applied to a copy of the locked RTL, testbench and
+# model, with a design description that points into the copy. The patched RTL
+# is synthesized by the release 1.0 rule, and the ECO stage (flow/eco1.mk)
+# edits the release 1.0 database with that netlist as the variant eco1.
+ECO1_DIR      = build/eco1
+ECO1_SRC      = $(ECO1_DIR)/src
+ECO1_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO1_DESIGN   = $(ECO1_DIR)/design.json
+ECO1_NETLIST ?= $(ECO1_DIR)/synth/$(DESIGN).v
+ECO1_LOCKED   = design.json $(wildcard rtl/*.sv tb/* model/* models/*)
+ECO1_FILES    = python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))'
+ECO1_VARIANT  = eco1
+ECO1_RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(ECO1_VARIANT)
+ECO1_REPORTS  = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/$(ECO1_VARIANT)
+ECO1_HANDOFF  = build/handoff_eco1
+
+-include flow/eco1.mk
+
+.PHONY: eco1 eco1-sources eco1-synth eco1-signoff-check eco1-own-checks eco1-handoff eco1-handoff-check \
+        eco1-lef-check eco1-function
+
+eco1-sources: $(ECO1_DESIGN)
+
+$(ECO1_DESIGN): $(ECO1_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model models design.json $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@.partial
+	mv $@.partial $@
+
+eco1-synth: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth SYNTH_FILES="$$($(ECO1_FILES))"
+
+# The function checks of the ECO's configuration, which CI runs beside the
+# block's.
+eco1-function: $(ECO1_DESIGN)
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
+
+eco1-signoff-check:
+	signoff run signoff/$(DESIGN)_eco1.toml -v
+
+# The own checks on the ECO's layout, with the patched RTL for the power-up
+# run and the ECO's scan chain record.
+ECO1_OWN_ARGS = OWN_VARIANT=$(ECO1_VARIANT) OWN_DIR=build/own_eco1 \
+  SCAN_SHIFT_CHAINS=$(ECO1_REPORTS)/scan_chains.txt CLOCK_PLAN_TABLE=doc/clock_plan_table_eco1.rst
+
+eco1-own-checks: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_ARGS) OWN_RTL="$$($(ECO1_FILES))"
+
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(ECO1_HANDOFF)
+
+eco1-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(ECO1_HANDOFF) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
+	$(MAKE) --no-print-directory eco1-lef-check
+
+# The ECO keeps the block's abstract: its LEF must equal release 1.0's.
+eco1-lef-check:
+	@test -f $(HANDOFF_DIR)/$(DESIGN).lef || { echo "eco1 lef check: FAIL no release 1.0 LEF in $(HANDOFF_DIR)"; exit 1; }
+	@test -f $(ECO1_HANDOFF)/$(DESIGN).lef || { echo "eco1 lef check: FAIL no ECO LEF in $(ECO1_HANDOFF)"; exit 1; }
+	@if cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(ECO1_HANDOFF)/$(DESIGN).lef; then \
+	  echo "eco1 lef check: PASS $(ECO1_HANDOFF)/$(DESIGN).lef equals release 1.0's"; \
+	else \
+	  diff $(HANDOFF_DIR)/$(DESIGN).lef $(ECO1_HANDOFF)/$(DESIGN).lef | head -20; \
+	  echo "eco1 lef check: FAIL the ECO's LEF differs from release 1.0's"; exit 1; \
+	fi
+
+# The ECO from a clean checkout: the release 1.0 database and views, the
+# patched sources and their synthesis, the ECO stage, then sign-off, the own
+# checks, the ECO's hand-off views and their read-back, each whatever the
+# others give.
+ECO1_PARTS = eco1-signoff-check eco1-own-checks eco1-handoff eco1-handoff-check
+eco1:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory eco1-layout
+	$(call own_run_all,$(ECO1_PARTS),make eco1)
