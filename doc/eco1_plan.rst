@@ -48,11 +48,24 @@ those that the FIFO and the frame queue see, because they come from the
 same flops. After the edge no descriptor is written, since
 ``core_clear_req`` holds the descriptor FIFO full.
 
+The request that ``link_clear`` sends to ``clk_fab`` must not overtake the
+flag. ``core_request_q`` is reset to 1 as ``core_clear_req`` is, and a reset
+that reaches the two flops at different edges could raise the request one
+``clk_core`` edge before the flag's last sample. In the instance between
+``clk_core`` and ``clk_fab`` the request therefore leaves through one more
+flop (``core_request_q`` takes ``request_early``, which holds the old
+request logic). A parameter of ``link_clear`` selects this, and the panel
+FIFO's instance keeps its release 1.0 logic.
+
 The flag is cleared by ``core_zero``, which comes only after the AXI side
 has acknowledged the clear, so it has long been sampled there. Frames that
 the core admits during the clear (the reset settings have writeback off, but
 a pending UPDATE can turn it on) are counted from zero and reported by a
-later reset.
+core reset after the clear has ended. A second core reset inside the clear
+loses them, because the AXI side is no longer running and sees no new rise.
+We accept that: refusing writeback frames during the clear would change
+``accept``, which drives about a hundred registers of the admission and the
+frame queue, and the case needs an UPDATE pending across a core reset.
 
 AXI side
 --------
@@ -82,31 +95,47 @@ FRAME_DONE, since its last descriptor never comes.
 Timing of the crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``r`` the ``clk_core`` edge at which ``core_request_q`` rises, the
-flag and the descriptor write pointer settle no later than ``r + 943 ps``
-(one edge more where the reset reaches flops at different edges).
+Let ``c`` be the ``clk_core`` edge at which ``core_clear_req`` rises. The
+flag, the count and the descriptor write pointer change for the last time at
+``c``, and ``core_request_q`` rises at ``c`` or later, one edge after
+``request_early``. Let ``F1`` be the first ``clk_fab`` edge that catches the
+request, so ``F1`` lies after ``c`` whatever the two periods are.
 
-- ``fab_request_seen`` rises after two ``clk_fab`` edges, the first of them
-  after ``r``, and ``fab_clear_req`` one edge later, so its rise is sampled
-  no earlier than ``r + 3.75 ns``. The flag's synchronizer then shows the
-  value it sampled at ``r + 2.5 ns`` or later, which is final.
-- The descriptor write pointer is seen on the AXI side no later than
-  ``r + 0.943 + 3.75 ns`` (two edges and one more for a metastable first
-  stage). The drain window ends no earlier than the third edge after the
-  rise, ``r + 7.5 ns``, so no descriptor written before the reset is missed.
+- ``fab_request_seen`` rises at ``F2``, ``fab_clear_req`` at ``F3``, and
+  ``frame_dropped`` takes the rise at ``F4``. It uses the flag that the
+  synchronizer's first stage sampled at ``F2``, one ``clk_fab`` period after
+  ``F1``, and so after ``c``.
+- The write pointer's synchronizer samples the final pointer by ``F2`` (by
+  ``F3`` where its first stage goes metastable at ``F1``), so the master
+  sees the last descriptor by ``F4``. The drain window tests for waiting
+  descriptors first at ``F6``.
+
+Both margins are whole ``clk_fab`` periods and do not depend on the ratio
+of the two clocks.
 
 Bound on the flag
 ~~~~~~~~~~~~~~~~~
 
-From the assertion of ``rst_core_n``: 1.9 ns to ``core_request_q`` (two
-``clk_core`` edges), 3.75 ns to ``fab_request_seen``, 2.5 ns to
-``fab_clear_req`` and the master's ``frame_dropped``, 1.25 ns to the event
-request. If a FRAME_DONE or AXI_ERROR transfer has just started, the new one
-waits for its four-phase handshake: 15 ns for ``clk_cfg`` to see the request
-(three edges), 5 ns to acknowledge, 3.75 ns back, 1.25 ns to drop the
-request, and the same again for the return to idle, 50 ns in all. The
-register side then needs 15 ns to see the request and 10 ns to set EVENTS.
-The sum is 84 ns, under 17 ``clk_cfg`` cycles; the specification gives 20.
+From the assertion of ``rst_core_n``: 2.8 ns to ``core_request_q`` (up to
+three ``clk_core`` edges with the extra flop), 3.75 ns to
+``fab_request_seen``, 2.5 ns to ``fab_clear_req`` and the master's
+``frame_dropped``, 1.25 ns to the event request. If a FRAME_DONE or
+AXI_ERROR transfer has just started, the new one waits for its four-phase
+handshake: 15 ns for ``clk_cfg`` to see the request (three edges), 5 ns to
+acknowledge, 3.75 ns back, 1.25 ns to drop the request, and the same again
+for the return to idle, 50 ns in all. The register side then needs 15 ns to
+see the request and 10 ns to set EVENTS. The sum is 86 ns, under 18
+``clk_cfg`` cycles; the specification gives 20.
+
+Flags that can be lost
+~~~~~~~~~~~~~~~~~~~~~~
+
+A FRAME_DROPPED that ``clk_core`` raises itself waits in the core's
+``event_cdc`` until the register side takes it, at most 64 ns (a transfer
+under way, 48 ns, then 16 ns for the new request). A core reset in that time
+clears it, as it did in release 1.0. The specification gives 70 ns. Keeping
+that state through the core reset would give it an unknown power-up value
+and an at-least-once transfer; we keep the transfer at most once.
 
 New and changed registers
 -------------------------
@@ -152,6 +181,14 @@ New and changed registers
      - ``clk_fab``
      -
      - removed
+   * - ``u_link_clear.request_early``
+     - ``clk_core``
+     - core reset, to 1
+     - the request logic of release 1.0
+   * - ``u_link_clear.core_request_q``
+     - ``clk_core``
+     - none
+     - changed: ``request_early`` one edge later
 
 ``open_frames`` is a new module in its own file, instantiated in the top
 level beside ``link_clear``. ``frame_admission`` and ``drain_scheduler`` pass
@@ -178,7 +215,8 @@ The ECO runs on the release 1.0 final database:
   registers' fan-in cones are copied from that netlist into the database,
   with their leaves joined to the same-named registers, ports and macro pins
   of the database. The master's ``frame_dropped`` gets its new cone on its
-  D pin. The loads of ``fab_clear_req`` in the master move to
+  D pin. ``request_early`` takes over the D cone of ``core_request_q``, whose
+  D pin then takes ``request_early``. The loads of ``fab_clear_req`` in the master move to
   ``drain_clear``; its scan-in load stays.
 - Cells that then drive nothing are removed: ``frame_open_q`` and the gates
   of the two replaced cones that serve nothing else. The scan chain through
@@ -189,7 +227,7 @@ The ECO runs on the release 1.0 final database:
 
 The new flops are not put on a scan chain. The chains of release 1.0 are
 kept as they are (less ``frame_open_q``), because restitching would move scan
-nets across the layout, and the eight flops hold control state whose faults
+nets across the layout, and the eleven flops hold control state whose faults
 are few. They are listed in the integration notes.
 
 The sign-off configuration ``dipladenia_wb_eco1`` holds the ECO's layout to
@@ -212,7 +250,7 @@ and to these targets:
        the ECO stage
    * - ``cells_added``
      - at most 200
-     - the ten new flops, the copied cones of ``open_count``,
+     - the eleven new flops, the copied cones of ``open_count``,
        ``open_flag``, the drain window and ``frame_dropped`` (accept and cut
        are copied whole, about 60 gates), and hold buffers on new nets
 

@@ -512,54 +512,79 @@ logic behind it is in reset.
 Frames cut by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A writeback frame is open from the ``clk_core`` edge at which its first beat
-is accepted with writeback enabled until one of these:
-
-- its last burst's descriptor has reached the AXI side, after which the
-  frame ends with FRAME_DONE (or AXI_ERROR and FRAME_DONE) even across a
-  core reset;
-- the frame is dropped for one of the reasons under Drop, which raises
-  FRAME_DROPPED at that point.
-
-A lone ``rst_core_n`` cuts every frame that is open when it is asserted.
-If it cuts one or more, FRAME_DROPPED is raised once for all of them, and a
-read of EVENTS whose ``cfg_req`` rises 20 ``clk_cfg`` cycles or more after
-``rst_core_n`` was asserted sees it. No frame that the reset cut raises
-FRAME_DONE afterwards, and a frame that has already raised FRAME_DONE or
-FRAME_DROPPED raises nothing more because of the reset. A core reset with no
-writeback frame open (writeback off, a panel-only frame, between frames, or
-during an earlier core reset's clear) raises nothing. The bound assumes the
-nominal ``clk_core`` and ``clk_fab`` periods and covers an event transfer
-to ``clk_cfg`` that was already under way.
-
-A first beat presented at the ``clk_core`` edge at which the reset is
-first seen may open a frame or not, since the reset is asynchronous; either
-way FRAME_DROPPED is raised at most once. The same holds for a frame that
-the block drops for its own reason in that edge, or whose FRAME_DROPPED
-has not yet left ``clk_core`` (up to about 60 ns after the drop while
-another event transfer is under way): the core reset can lose that flag.
+A lone ``rst_core_n`` cuts the writeback frames that it finds open. For
+each frame the outcome follows from where the frame stands when the reset
+is asserted:
 
 .. list-table::
    :header-rows: 1
 
-   * - other reset, asserted together with ``rst_core_n`` or within the
-       20-cycle bound
-     - outcome for the cut frames
-   * - ``rst_cfg_n``
-     - EVENTS is cleared by the register reset. The flag is set after
-       ``rst_cfg_n`` ends if it was still in transfer, and is lost if the
-       register side had already taken it.
-   * - ``rst_fab_n``
-     - The AXI side abandons its bursts as for a lone ``rst_fab_n``. The
-       flag is raised only if the AXI side had already seen the core reset
-       before its own reset, and it can still be lost with the AXI side's
-       event transfer.
-   * - ``rst_pix_n``
-     - no effect on the flag
+   * - ``rst_core_n`` asserted
+     - outcome for the frame
+   * - before the frame's first beat is accepted, or with writeback off for
+       the frame (a panel-only frame)
+     - nothing
+   * - after the first beat and before the last beat is accepted
+     - FRAME_DROPPED, never FRAME_DONE
+   * - after the AW handshake of the frame's last burst
+     - FRAME_DONE (with AXI_ERROR on an error response), never FRAME_DROPPED
+   * - between the last beat and that AW handshake
+     - exactly one of the two; which one is free
+   * - after the frame was dropped for its own reason (Drop)
+     - nothing more
+
+If the reset cuts several frames, FRAME_DROPPED is raised once for all of
+them. A read of EVENTS whose ``cfg_req`` rises 20 ``clk_cfg`` cycles or more
+after ``rst_core_n`` was asserted sees it. The bound holds at the nominal
+clock periods and covers an event transfer to ``clk_cfg`` that was already
+under way. During the clear that follows, the AXI side issues every burst
+whose beats are all in the drain FIFO, so a frame that gets FRAME_DONE is
+written in full.
+
+A first beat whose handshake falls on the ``clk_core`` edge at which the
+asynchronous reset arrives may or may not open a frame. Either way the
+frame raises at most one event.
+
+Three cases can lose a flag:
+
+- A FRAME_DROPPED or GEOMETRY_ERROR that ``clk_core`` raised for a frame's
+  own reason less than 70 ns before ``rst_core_n`` is asserted, because the
+  core reset clears the event transfer before the register side has taken
+  it.
+- A frame that is admitted while the clear of an earlier core reset is still
+  under way (the AXI side still finishing its bursts), and that a second
+  core reset cuts before that clear ends. Such a frame needs an UPDATE that
+  was pending across the first reset and turns writeback on.
+- The cases with ``rst_fab_n`` in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - other reset
+     - outcome
+   * - ``rst_cfg_n`` together with ``rst_core_n`` or within the bound
+     - EVENTS is cleared by the register reset. FRAME_DROPPED is either
+       set, and seen 20 ``clk_cfg`` cycles after both ``rst_core_n`` was
+       asserted and ``rst_cfg_n`` ended, or lost, if the register side had
+       taken it before ``rst_cfg_n``.
+   * - ``rst_fab_n`` together with ``rst_core_n`` or within the bound
+     - The AXI side abandons its bursts as for a lone ``rst_fab_n``. Frames
+       open on the core side are flagged only if the AXI side saw the core
+       reset before its own, and that flag can be lost with the AXI side's
+       event transfer. Frames whose bursts were abandoned raise nothing.
+   * - ``rst_fab_n`` less than 70 ns before ``rst_core_n``
+     - The FRAME_DROPPED that the core raises for the AXI-side reset can be
+       lost, as above.
+   * - ``rst_pix_n`` in any order
+     - no effect on the events
+
+A lone ``rst_fab_n`` raises FRAME_DROPPED if a frame is in progress on the
+core side or the write buffer holds data. A frame whose data had all passed
+to the AXI side, and whose bursts the reset abandons, raises nothing.
 
 Release 1.0 raised FRAME_DROPPED on a core reset only for a frame with a
 burst issued or a descriptor waiting on the AXI side, and discarded those
-descriptors; a frame none of whose bursts had reached the AXI side was lost
+descriptors. A frame none of whose bursts had reached the AXI side was lost
 without a flag.
 
 All four together return the block to its reset state. Every control output
