@@ -305,7 +305,7 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function ci-flow ci-early ci-equivalence check-floorplan
+ci: ci-unit ci-function eco1-function test-eco-netlist ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh
@@ -364,13 +364,17 @@ ECO1_HANDOFF  = build/handoff_eco1
 
 eco1-sources: $(ECO1_DESIGN)
 
+# The copy is patched aside and then synchronized by content, so that a file
+# whose text has not changed keeps its date and starts no new synthesis.
 $(ECO1_DESIGN): $(ECO1_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model models design.json $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
+	cp -r rtl tb model models design.json $(ECO1_SRC).new/
 	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC).new < $$patch || exit 1; \
 	done
+	rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC).new
 	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@.partial
 	mv $@.partial $@
 

@@ -181,7 +181,7 @@ New and changed registers
      - ``clk_fab``
      -
      - removed
-   * - ``u_link_clear.request_early``
+   * - ``u_link_clear.g_delayed_request.request_early``
      - ``clk_core``
      - core reset, to 1
      - the request logic of release 1.0
@@ -215,12 +215,13 @@ The ECO runs on the release 1.0 final database:
   registers' fan-in cones are copied from that netlist into the database,
   with their leaves joined to the same-named registers, ports and macro pins
   of the database. The master's ``frame_dropped`` gets its new cone on its
-  D pin. ``request_early`` takes over the D cone of ``core_request_q``, whose
-  D pin then takes ``request_early``. The loads of ``fab_clear_req`` in the master move to
-  ``drain_clear``; its scan-in load stays.
+  D pin. ``request_early`` takes over the D cone of ``core_request_q``,
+  whose D pin then takes ``request_early``. The loads of ``fab_clear_req``
+  in the master move to ``drain_clear``; its scan-in load stays.
 - Cells that then drive nothing are removed: ``frame_open_q`` and the gates
-  of the two replaced cones that serve nothing else. The scan chain through
-  ``frame_open_q`` is closed by joining its scan-in net to the next flop.
+  of the two replaced cones that serve nothing else. An inverter takes
+  ``frame_open_q``'s place on its scan chain, so that the chain keeps its
+  polarity (chain 5, one flop shorter).
 - New cells go into free sites beside the cells they connect to, with every
   cell of the start database fixed. New flops are clocked from the nearest
   leaf net of their domain's tree. Only the changed nets are routed.
@@ -245,17 +246,19 @@ and to these targets:
      - 0
      - every start cell is fixed
    * - ``cells_removed``
-     - at most 40
-     - ``frame_open_q`` and the dead gates of the replaced cones, listed by
-       the ECO stage
+     - 6
+     - ``u_axi_write_master.frame_open_q`` and the gates ``_34032_``,
+       ``_34033_``, ``_55644_``, ``_55645_`` and ``_55765_``, which drove
+       only that flop and the replaced cone of ``frame_dropped``
    * - ``cells_added``
      - at most 200
-     - the eleven new flops, the copied cones of ``open_count``,
-       ``open_flag``, the drain window and ``frame_dropped`` (accept and cut
-       are copied whole, about 60 gates), and hold buffers on new nets
+     - the eleven new flops and the 130 gates of their copied cones and of
+       ``frame_dropped``'s new cone (``accept`` and ``cut`` are copied
+       whole: ``open_count[0]`` alone has 91), the scan inverter, and room
+       for about 50 hold buffers on new nets
 
-The counts are set from the resynthesized netlist before the ECO is run
-and are checked by the ECO stage's own report.
+The counts come from the resynthesized netlist, and the ECO stage lists
+every cell that it adds, removes or rewires with the reason for each.
 
 Verification
 ------------

@@ -14,13 +14,15 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # FROZEN
-# Every cell of release 1.0 stays where it was. The new flops of open_frames
-# are new sinks of the clk_core and clk_fab trees.
+# Every cell of release 1.0 stays where it was. The ECO adds the flops of
+# open_frames and the drain link's request_early as new sinks of the clk_core
+# and clk_fab trees, and removes frame_open_q with the five gates that only
+# its logic and the old frame_dropped cone used.
 [frozen]
 start = "build/flow/results/asap7/dipladenia_wb/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_open_frames.*"]
-reason = "The ECO adds the flops of open_frames (open_count, open_flag, the flag's synchronizer, clear_seen, drain_hold, draining and drain_clear), each clocked from a leaf net of its domain's tree."
+except = ["u_open_frames.*", "u_link_clear.g_delayed_request.request_early*", "u_axi_write_master.frame_open_q$_DFFE_PP_", "_34032_", "_34033_", "_55644_", "_55645_", "_55765_"]
+reason = "The change adds eleven flops (open_count, open_flag, the flag's synchronizer, clear_seen, drain_hold, draining, drain_clear and request_early), each clocked from a leaf net of its domain's tree, and removes u_axi_write_master.frame_open_q and the gates _34032_, _34033_, _55644_, _55645_ and _55765_, which drove only the removed flop and the replaced D cone of frame_dropped."
 
 [[goal]]
 figure = "cells_moved"
@@ -28,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 6
 
 [[goal]]
 figure = "cells_added"

@@ -1,0 +1,56 @@
+module dipladenia_wb (clk_core, clk_fab, scan_clk, scan_mode, scan_en, scan_in, wb_valid, ready_out, scan_out);
+  input clk_core;
+  input clk_fab;
+  input scan_clk;
+  input scan_mode;
+  input scan_en;
+  input scan_in;
+  input wb_valid;
+  output ready_out;
+  output scan_out;
+  wire core_clk;
+  wire fab_clk;
+  wire mode_n;
+  wire writing_n;
+  wire writing_d;
+  wire clear_req_n;
+  wire clear_req_d;
+  wire head_valid_n;
+  wire head_valid_d;
+  wire open_n;
+  wire open_d;
+  wire dropped_n;
+  wire dropped_d;
+  wire seen_n;
+  wire link_clear;
+  wire either_open;
+  wire last_n;
+  wire last_d;
+  wire request_n;
+  wire request_d;
+
+  INVx1_ASAP7_75t_L _100_ (.A(scan_mode), .Y(mode_n));
+  AO22x2_ASAP7_75t_L \u_core_clock_mux.u_mux  (.A1(clk_core), .A2(mode_n), .B1(scan_clk), .B2(scan_mode), .Y(core_clk));
+  AO22x2_ASAP7_75t_L \u_fab_clock_mux.u_mux  (.A1(clk_fab), .A2(mode_n), .B1(scan_clk), .B2(scan_mode), .Y(fab_clk));
+
+  SDFHx1_ASAP7_75t_L \u_write_buffer.u_admission.writing$_SDFF_PP0_  (.CLK(core_clk), .D(writing_d), .SE(scan_en), .SI(scan_in), .QN(writing_n));
+  SDFHx1_ASAP7_75t_L \u_axi_write_master.head_valid_q$_DFFE_PP_  (.CLK(fab_clk), .D(head_valid_d), .SE(scan_en), .SI(writing_n), .QN(head_valid_n));
+  SDFHx1_ASAP7_75t_L \u_axi_write_master.frame_open_q$_DFFE_PP_  (.CLK(fab_clk), .D(open_d), .SE(scan_en), .SI(head_valid_n), .QN(open_n));
+  SDFHx1_ASAP7_75t_L \u_link_clear.fab_clear_req$_DFF_P_  (.CLK(fab_clk), .D(clear_req_d), .SE(scan_en), .SI(open_n), .QN(clear_req_n));
+  SDFHx1_ASAP7_75t_L \u_axi_write_master.frame_dropped$_DFF_P_  (.CLK(fab_clk), .D(dropped_d), .SE(scan_en), .SI(clear_req_n), .QN(dropped_n));
+  SDFHx1_ASAP7_75t_L \u_axi_write_master.clear_seen_q$_DFF_P_  (.CLK(fab_clk), .D(link_clear), .SE(scan_en), .SI(dropped_n), .QN(seen_n));
+  SDFHx1_ASAP7_75t_L \u_link_clear.core_request_q$_SDFF_PP1_  (.CLK(core_clk), .D(request_d), .SE(scan_en), .SI(scan_in), .QN(request_n));
+  SDFHx1_ASAP7_75t_L \u_axi_write_master.last_q$_DFFE_PP_  (.CLK(fab_clk), .D(last_d), .SE(scan_en), .SI(seen_n), .QN(last_n));
+  BUFx2_ASAP7_75t_L _101_ (.A(last_n), .Y(scan_out));
+
+  INVx1_ASAP7_75t_L _102_ (.A(wb_valid), .Y(writing_d));
+  AND2x2_ASAP7_75t_L _103_ (.A(clear_req_n), .B(wb_valid), .Y(head_valid_d));
+  INVx1_ASAP7_75t_L _104_ (.A(clear_req_n), .Y(link_clear));
+  NOR2x1_ASAP7_75t_L _105_ (.A(request_n), .B(link_clear), .Y(clear_req_d));
+  OR2x2_ASAP7_75t_L _111_ (.A(writing_n), .B(wb_valid), .Y(request_d));
+  AND2x2_ASAP7_75t_L _106_ (.A(link_clear), .B(head_valid_n), .Y(open_d));
+  NOR2x1_ASAP7_75t_L _107_ (.A(open_n), .B(last_n), .Y(either_open));
+  AND3x1_ASAP7_75t_L _108_ (.A(link_clear), .B(seen_n), .C(either_open), .Y(dropped_d));
+  INVx1_ASAP7_75t_L _109_ (.A(dropped_n), .Y(last_d));
+  BUFx2_ASAP7_75t_L _110_ (.A(last_n), .Y(ready_out));
+endmodule
