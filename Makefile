@@ -391,7 +391,9 @@ eco1-signoff-check:
 
 # The own checks on the ECO's layout, with the patched RTL for the power-up
 # run and the ECO's scan chain record.
-ECO1_OWN_ARGS = OWN_VARIANT=$(ECO1_VARIANT) OWN_DIR=build/own_eco1 \
+# The hold buffers are counted against the repair logs of all three stages.
+ECO1_LOGS_ALL = $(foreach variant,base eco $(ECO1_VARIANT),$(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/$(variant))
+ECO1_OWN_ARGS = OWN_VARIANT=$(ECO1_VARIANT) OWN_DIR=build/own_eco1 OWN_LOGS="$(ECO1_LOGS_ALL)" \
   SCAN_SHIFT_CHAINS=$(ECO1_REPORTS)/scan_chains.txt CLOCK_PLAN_TABLE=doc/clock_plan_table_eco1.rst
 
 eco1-own-checks: $(ECO1_DESIGN)
