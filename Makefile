@@ -359,8 +359,8 @@ ECO1_HANDOFF  = build/handoff_eco1
 
 -include flow/eco1.mk
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-signoff-check eco1-own-checks eco1-handoff eco1-handoff-check \
-        eco1-lef-check eco1-function
+.PHONY: eco1 eco1-sources eco1-synth eco1-signoff-check eco1-own-checks eco1-integration-tables eco1-handoff \
+        eco1-handoff-check eco1-lef-check eco1-function
 
 eco1-sources: $(ECO1_DESIGN)
 
@@ -399,6 +399,12 @@ ECO1_OWN_ARGS = OWN_VARIANT=$(ECO1_VARIANT) OWN_DIR=build/own_eco1 OWN_LOGS="$(E
 eco1-own-checks: $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_ARGS) OWN_RTL="$$($(ECO1_FILES))"
 
+# The integration notes' tables of the ECO layout, which release 1.1 hands
+# over.
+eco1-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(ECO1_OWN_ARGS) INTEGRATION_REPORTS=$(ECO1_REPORTS) \
+	  INTEGRATION_TABLES=doc/integration_tables_eco1.rst
+
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(ECO1_HANDOFF)
 
@@ -422,7 +428,7 @@ eco1-lef-check:
 # patched sources and their synthesis, the ECO stage, then sign-off, the own
 # checks, the ECO's hand-off views and their read-back, each whatever the
 # others give.
-ECO1_PARTS = eco1-signoff-check eco1-own-checks eco1-handoff eco1-handoff-check
+ECO1_PARTS = eco1-signoff-check eco1-own-checks eco1-integration-tables eco1-handoff eco1-handoff-check
 eco1:
 	$(MAKE) --no-print-directory signoff-layout
 	$(MAKE) --no-print-directory handoff

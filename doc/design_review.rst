@@ -152,3 +152,99 @@ Bench runs are named by their plusargs in ``design.json``.
      - A frame queue of drain settings, taken at each frame's first beat.
      - bench run ``test=settings``: short linear RGB565 frames,
        each with its own UPDATE and base, while AXI stalls
+
+Release 1.1 review
+------------------
+
+The release 1.1 change (*Dipladenia-WB release 1.1 change plan*) was
+reviewed against the requirements, the specification and the plan alone,
+working core resets cycle by cycle through each stage of a frame and
+against each other reset. The plan and the specification carry the fixes
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The clear request and the open-frame flag are both set by the core
+       reset. Where the reset reached ``core_request_q`` an edge before
+       ``core_clear_req``, the AXI side sampled the flag one ``clk_fab``
+       period after the request, which held only while ``clk_core`` was
+       faster than ``clk_fab``. With a 1.5 ns ``clk_core`` a frame whose
+       last descriptor was written on that edge got FRAME_DROPPED and then
+       FRAME_DONE, and a frame opened on it got nothing. The descriptor
+       pointer had the same race against the drain window.
+     - high
+     - The drain link's request leaves ``link_clear`` through one more flop
+       without reset, so it rises no earlier than the flag's last change.
+       The margins are now whole ``clk_fab`` periods at any clock ratio.
+     - bench run ``test=core_reset_cut``: resets on each edge of a
+       frame's first beats and within 47 cycles after its last beat, one
+       event each
+   * - E2
+     - A frame admitted while the clear of an earlier core reset is under
+       way (a pending UPDATE turns writeback on) and cut by a second core
+       reset before that clear ends gets no event.
+     - medium
+     - None. Refusing writeback frames during the clear would change
+       ``accept``, which drives about a hundred registers of the admission
+       and the frame queue. The specification lists the case.
+     - bench run ``test=core_reset_cut``: two core resets 200 ns apart,
+       at most one FRAME_DROPPED
+   * - E3
+     - A FRAME_DROPPED that ``clk_core`` raised for a frame's own reason
+       is lost when a core reset clears the event transfer before the
+       register side has taken it, up to 64 ns after the drop.
+     - medium
+     - None. The transfer stays at most once, as in release 1.0. Keeping
+       its state through the core reset would give it an unknown power-up
+       value and could deliver an event twice. The specification gives
+       the window (70 ns).
+     - bench run ``test=core_reset_cut``: a core reset after a drop and
+       after a geometry error, at most one FRAME_DROPPED
+   * - E4
+     - ``rst_fab_n`` with or shortly after ``rst_core_n``: frames handed
+       over to the AXI side get no FRAME_DONE and frames open on the core
+       side may get no FRAME_DROPPED. ``rst_fab_n`` shortly before
+       ``rst_core_n`` loses the core's drop flag (E3). The specification
+       did not state these outcomes.
+     - medium
+     - The specification's table gives the outcome for each order. Treating
+       a request that is already high after an AXI-side reset as a rise would
+       read the flag before power-up has cleared it.
+     - bench run ``test=core_reset_cut``: ``rst_fab_n`` together with
+       and within the bound after ``rst_core_n``, at most one event
+   * - E5
+     - "Reached the AXI side" cannot be seen at the ports, so a testbench
+       could not tell which event a reset after the last beat must give;
+       "about 60 ns" and the ``rst_cfg_n`` row gave no bound.
+     - medium
+     - The specification gives the outcome by port events: before the last
+       beat FRAME_DROPPED, after the last burst's AW handshake FRAME_DONE,
+       in between exactly one of the two. Every window has a bound.
+     - bench run ``test=core_reset_cut``: resets from the last beat to
+       47 cycles after it
+   * - E6
+     - An early ``bl_sof`` that cuts one frame and opens another that is
+       dropped at its first beat would need two decrements in one cycle.
+     - low
+     - None needed. ``accept`` excludes a frame refused at its first beat,
+       and ``cut`` needs the frame in progress, so each frame adds and
+       removes one.
+     - bench run ``test=core_reset_cut``: a core reset after a drop and
+       after a geometry error raises nothing more
+   * - E7
+     - EVENTS bits are sticky, so a check that clears them once per frame
+       cannot see a second event that lands before the clear.
+     - low
+     - The test reads and clears EVENTS until the bound has passed after
+       each case, and adds a second reset during a clear, another reset
+       before ``rst_core_n``, and the power-up case.
+     - bench run ``test=core_reset_cut``; own check ``make eco1-own-checks``
+       (four-state power-up run of the patched RTL)

@@ -42,9 +42,13 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-``make handoff`` writes all of them into ``build/handoff`` from the last
-stage's layout, and ``make handoff-check`` reads them back in fresh timer
-sessions, as an integrating level would (``make signoff`` runs both). The
+Release 1.1 is handed over from the ECO's layout: ``make eco1-handoff``
+writes the views into ``build/handoff_eco1`` and ``make eco1-handoff-check``
+reads them back, and also requires its LEF to equal release 1.0's, so a chip
+floorplan made with release 1.0 stands. For release 1.0, ``make handoff``
+writes all of them into ``build/handoff`` from the last stage's layout, and
+``make handoff-check`` reads them back in fresh timer sessions, as an
+integrating level would (``make signoff`` runs both). The
 SDCs read in a plain timer session with only these views and the kit's
 libraries. A port delay that counts from the mean clock arrival names the
 register nearest that mean at its corner, which differs between corners, so
@@ -76,7 +80,7 @@ to south, north and south pins from west to east, and a bus that runs in
 order is given by its first and last pin. The pin shapes themselves are in
 the LEF.
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_eco1.rst
    :start-after: .. integration-tables: pin edges
    :end-before: .. integration-tables: supply pins
 
@@ -125,7 +129,7 @@ the OCV derates, as the clock-plan runs time it (*Dipladenia-WB clock plan*,
 Achieved latency). In ``shift`` every tree is clocked from ``scan_clk``
 through its clock mux, so those rows count from the ``scan_clk`` pin.
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_eco1.rst
    :start-after: .. integration-tables: clock insertion
    :end-before: .. integration-tables: scan chains
 
@@ -176,9 +180,18 @@ At power-up we expect this order:
 - ``rst_fab_n`` is the NoC's reset. Outstanding bursts are abandoned with
   the NoC, so ``rst_fab_n`` must be asserted only together with the NoC's
   own reset.
-- During a lone ``rst_core_n`` the AXI side still finishes the bursts that
-  it has issued. The NoC must keep ``clk_fab`` running, take their W beats
-  and return their responses.
+- During a lone ``rst_core_n`` the AXI side still issues the bursts whose
+  beats are all in the drain FIFO and finishes every burst it has issued.
+  The NoC must keep ``clk_fab`` running, take their AW and W beats and
+  return their responses.
+- From release 1.1, a lone ``rst_core_n`` raises FRAME_DROPPED once for the
+  writeback frames that it cuts, readable 20 ``clk_cfg`` cycles after the
+  reset is asserted, and a frame whose last burst was issued still ends
+  with FRAME_DONE. Software that resets the core alone can wait for one of
+  the two events. The cases that can still lose a flag (a second core reset
+  inside the clear, ``rst_fab_n`` close to ``rst_core_n``, a drop raised
+  less than 70 ns before the reset) are listed in *Dipladenia-WB
+  interface*, Frames cut by a core reset.
 - During a lone ``rst_pix_n`` with the panel live, ``bl_ready`` stays low
   until the panel FIFO has been cleared, which takes a few cycles of
   ``clk_core`` and ``clk_pix``.
@@ -331,7 +344,35 @@ flops delivers at ``scan_out`` the inverse of what was shifted in. Reset
 synchronizer flops are not on any chain. The table is generated from the
 stitch's records of the final layout.
 
-.. include:: integration_tables.rst
+Release 1.1 left the chains of release 1.0 in place. An inverter took the
+place of the removed ``u_axi_write_master.frame_open_q`` on chain 5, which
+is one flop shorter and keeps its polarity. The eleven flops that the ECO
+added are on no chain, because restitching would have moved scan nets
+across the routed layout and the flops hold a little control state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - clock
+     - function
+   * - ``u_open_frames.open_count[2:0]``, ``u_open_frames.open_flag``,
+       ``u_link_clear.g_delayed_request.request_early``
+     - ``clk_core``
+     - writeback frames open on the core side, the flag kept through a core
+       reset, the clear request one flop later
+   * - ``u_open_frames.u_flag_sync.stage1``, ``u_open_frames.u_flag_sync.q``,
+       ``u_open_frames.clear_seen``, ``u_open_frames.drain_hold``,
+       ``u_open_frames.draining``, ``u_open_frames.drain_clear``
+     - ``clk_fab``
+     - the flag's synchronizer and the drain window before the AXI side
+       clears
+
+In scan shift they run on ``scan_clk`` with their functional inputs, so
+ATPG must treat them as uncontrolled and unobserved. Their stuck-at faults
+are not covered by scan.
+
+.. include:: integration_tables_eco1.rst
    :start-after: .. integration-tables: scan chains
    :end-before: .. integration-tables: end
 
@@ -351,7 +392,7 @@ Power
 
 The supply pins are generated from the final layout:
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_eco1.rst
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: clock insertion
 
@@ -405,10 +446,13 @@ Known weaknesses
 - Hold margin at FF is thin (*Dipladenia-WB*, Targets and results), and the
   port budgets count on a minimum delay of 0 outside. The chip must not
   deliver an input earlier than that against our clock.
-- A frame cut by a lone ``rst_core_n`` before any of its bursts reached the
-  AXI side is lost without a FRAME_DROPPED flag. Software that resets the
-  core alone must treat the frame in progress as lost
-  (*Dipladenia-WB interface*, Resets).
+- A frame admitted during the clear that follows a core reset, and cut by a
+  second core reset before that clear ends, is lost without a flag. So is a
+  FRAME_DROPPED raised less than 70 ns before a core reset, and the flags
+  of frames that ``rst_fab_n`` cuts close to a core reset
+  (*Dipladenia-WB interface*, Frames cut by a core reset). Release 1.0 also
+  lost the flag of every frame that a lone ``rst_core_n`` cut before any of
+  its bursts reached the AXI side.
 - Two mutants survive that no port can show: a push into a full token
   queue that no input reaches, and the first flop of the ``clk_fab`` reset
   synchronizer left without its reset. The second only moves the release of
