@@ -36,7 +36,11 @@ reset clears, and that flop crosses to ``clk_fab``:
   clear asked by the AXI side. Otherwise it follows the three events.
 - ``open_flag`` (``clk_core``, no reset) takes ``open_count_next != 0``
   in every cycle in which ``core_clear_req`` is low, holds while it is high,
-  and is cleared by ``core_zero``.
+  and is cleared by ``core_zero``. A first beat with writeback on that sits
+  in ``pixel_input``'s input register sets the flag too (``frame_opening``),
+  because its frame reaches ``frame_admission``, and the count, only a cycle
+  later. Without it a reset in the cycle after the first beat's handshake
+  cut the frame with no flag.
 
 ``core_clear_req`` is reset to 1 and stays high from the first edge of the
 reset until the clear handshake has closed. The flag's last sample is
@@ -191,9 +195,10 @@ New and changed registers
      - changed: ``request_early`` one edge later
 
 ``open_frames`` is a new module in its own file, instantiated in the top
-level beside ``link_clear``. ``frame_admission`` and ``drain_scheduler`` pass
-``accept``, ``cut`` and the descriptor's last flag out through
-``write_buffer``; the master takes ``drain_clear`` in place of
+level beside ``link_clear``. ``frame_admission`` passes ``accept``, ``cut``
+and ``clear_start`` out through ``write_buffer``, ``pixel_input`` gives
+``frame_opening``, and the descriptor's last flag is taken from the
+descriptor FIFO's write port at the top level; the master takes ``drain_clear`` in place of
 ``fab_clear_req`` and a ``frame_cut`` input for ``frame_dropped``, and gives
 ``descriptor_waiting`` (head register or FIFO).
 
@@ -223,7 +228,9 @@ The ECO runs on the release 1.0 final database:
   ``frame_open_q``'s place on its scan chain, so that the chain keeps its
   polarity (chain 5, one flop shorter).
 - New cells go into free sites beside the cells they connect to, with every
-  cell of the start database fixed. New flops are clocked from the nearest
+  cell of the start database fixed. Where a copied cone hangs on a start net
+  whose driver has less than 60 ps of setup slack, a buffer beside the
+  driver takes the new loads, so the start net sees one small input. New flops are clocked from the nearest
   leaf net of their domain's tree. Only the changed nets are routed.
 
 The new flops are not put on a scan chain. The chains of release 1.0 are

@@ -232,6 +232,69 @@ proc route_touched {} {
 route_touched
 extract_routed $::env(RESULTS_DIR)/7_eco1_routed.spef
 
+# LOAD ISOLATION
+# A copied cone that hangs on a start net adds its loads to that net's own
+# paths. Where the net's driver has less than 60 ps of setup slack left, one
+# buffer beside the driver takes the new loads, so that the start net sees a
+# single small input.
+set isolate_margin 60
+set isolate_cell BUFx2_ASAP7_75t_L
+set new_cells [dict create]
+foreach name $eco1_added {
+  dict set new_cells $name 1
+}
+set shared_nets [dict create]
+foreach name $eco1_added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && ![dict exists $new_cells [$driver getName]]} {
+      dict set shared_nets [$net getName] $net
+    }
+  }
+}
+set isolated {}
+global_route -start_incremental
+dict for {name net} $shared_nets {
+  set driver [driver_of $net]
+  set driver_pin ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver_pin [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[dict exists $new_cells [$cell getName]]} {
+      lappend new_loads [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set slack [get_property $driver_pin slack_max]
+  if {$slack eq "" || $slack >= $isolate_margin || [llength $new_loads] == 0} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell $isolate_cell -load_pins $new_loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco1_isolate -net_name eco1_isolate]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend isolated [$inst getName]
+  foreach iterm [$inst getITerms] {
+    eco1_touch [$iterm getNet]
+  }
+  puts [format "eco1: %s (%.1f ps of setup slack) gives its %d new loads to %s" $name $slack \
+    [llength $new_loads] [$inst getName]]
+}
+if {[llength $isolated] > 0} {
+  global_connect
+  legalize $isolated
+  route_touched
+  extract_routed $::env(RESULTS_DIR)/7_eco1_routed.spef
+} else {
+  global_route -end_incremental
+}
+
 # NEW PATHS
 # Paths that end at a new or changed D pin, and paths that start at a new
 # flop. Hold is repaired to 12 ps, as in the release 1.0 stage, by delay
@@ -321,8 +384,8 @@ dict for {name place} $start_places {
     lappend moved $name
   }
 }
-puts "eco1: [expr {[llength $eco1_added] + [llength $hold_buffers]}] cells added\
-  ([llength $eco1_added] from the netlist, [llength $hold_buffers] hold buffers),\
+puts "eco1: [expr {[llength $eco1_added] + [llength $isolated] + [llength $hold_buffers]}] cells added\
+  ([llength $eco1_added] from the netlist, [llength $isolated] load buffers, [llength $hold_buffers] hold buffers),\
   [llength $eco1_removed] removed, [llength $moved] moved, [dict size $rerouted] nets rerouted"
 if {[llength $moved] > 0} {
   error "eco1: [llength $moved] start cells moved, such as [lindex $moved 0]"
