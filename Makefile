@@ -360,7 +360,7 @@ ECO1_HANDOFF  = build/handoff_eco1
 -include flow/eco1.mk
 
 .PHONY: eco1 eco1-sources eco1-synth eco1-signoff-check eco1-own-checks eco1-integration-tables eco1-handoff \
-        eco1-handoff-check eco1-lef-check eco1-function
+        eco1-handoff-check eco1-lef-check eco1-function eco1-image
 
 eco1-sources: $(ECO1_DESIGN)
 
@@ -412,6 +412,10 @@ eco1-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(ECO1_HANDOFF) \
 	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
 	$(MAKE) --no-print-directory eco1-lef-check
+
+# The README's picture of release 1.1 (doc/layout_eco1.png).
+eco1-image:
+	$(call layout_image,$(ECO1_RESULTS)/6_final.def,$(abspath doc/layout_eco1.png),release 1.1 layout,7_3_eco1_image)
 
 # The ECO keeps the block's abstract: its LEF must equal release 1.0's.
 eco1-lef-check:
