@@ -160,7 +160,8 @@ The release 1.1 change (*Dipladenia-WB release 1.1 change plan*) was
 reviewed against the requirements, the specification and the plan alone,
 working core resets cycle by cycle through each stage of a frame and
 against each other reset. The plan and the specification carry the fixes
-below.
+below. E8 was found later by the bench run of the change, and the RTL was
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +185,9 @@ below.
      - The drain link's request leaves ``link_clear`` through one more flop
        without reset, so it rises no earlier than the flag's last change.
        The margins are now whole ``clk_fab`` periods at any clock ratio.
-     - bench run ``test=core_reset_cut``: resets on each edge of a
-       frame's first beats and within 47 cycles after its last beat, one
-       event each
+     - bench run ``test=core_reset_cut``: a core reset 0 to 8, 12, 16, 24,
+       32 and 48 cycles after a first beat and 0 to 32 and 40 cycles after
+       a last beat, one event each, at the nominal periods only
    * - E2
      - A frame admitted while the clear of an earlier core reset is under
        way (a pending UPDATE turns writeback on) and cut by a second core
@@ -195,8 +196,8 @@ below.
      - None. Refusing writeback frames during the clear would change
        ``accept``, which drives about a hundred registers of the admission
        and the frame queue. The specification lists the case.
-     - bench run ``test=core_reset_cut``: two core resets 200 ns apart,
-       at most one FRAME_DROPPED
+     - bench run ``test=core_reset_cut``: a second core reset during the
+       first one's clear raises nothing more (no frame admitted in between)
    * - E3
      - A FRAME_DROPPED that ``clk_core`` raised for a frame's own reason
        is lost when a core reset clears the event transfer before the
@@ -206,8 +207,9 @@ below.
        its state through the core reset would give it an unknown power-up
        value and could deliver an event twice. The specification gives
        the window (70 ns).
-     - bench run ``test=core_reset_cut``: a core reset after a drop and
-       after a geometry error, at most one FRAME_DROPPED
+     - bench run ``test=core_reset_cut``: a core reset after a layout drop
+       and after a geometry cut raises nothing more; the lost flag itself is
+       not provoked
    * - E4
      - ``rst_fab_n`` with or shortly after ``rst_core_n``: frames handed
        over to the AXI side get no FRAME_DONE and frames open on the core
@@ -218,8 +220,10 @@ below.
      - The specification's table gives the outcome for each order. Treating
        a request that is already high after an AXI-side reset as a rise would
        read the flag before power-up has cleared it.
-     - bench run ``test=core_reset_cut``: ``rst_fab_n`` together with
-       and within the bound after ``rst_core_n``, at most one event
+     - bench run ``test=core_reset_cut``: ``rst_fab_n``, ``rst_cfg_n`` and
+       ``rst_pix_n`` together with ``rst_core_n`` and 1, 4 and 19
+       ``clk_cfg`` cycles after it, at most one flag; the other resets
+       before ``rst_core_n`` are not run
    * - E5
      - "Reached the AXI side" cannot be seen at the ports, so a testbench
        could not tell which event a reset after the last beat must give;
@@ -227,9 +231,11 @@ below.
      - medium
      - The specification gives the outcome by port events: before the last
        beat FRAME_DROPPED, after the last burst's AW handshake FRAME_DONE,
-       in between exactly one of the two. Every window has a bound.
-     - bench run ``test=core_reset_cut``: resets from the last beat to
-       47 cycles after it
+       in between exactly one of the two, matching what memory received.
+       Every window has a bound.
+     - bench run ``test=core_reset_cut``: resets 0 to 32 and 40 cycles
+       after the last beat, and 0 to 5 ``clk_fab`` cycles after the
+       FRAME_DONE responses, with memory compared
    * - E6
      - An early ``bl_sof`` that cuts one frame and opens another that is
        dropped at its first beat would need two decrements in one cycle.
@@ -237,14 +243,24 @@ below.
      - None needed. ``accept`` excludes a frame refused at its first beat,
        and ``cut`` needs the frame in progress, so each frame adds and
        removes one.
-     - bench run ``test=core_reset_cut``: a core reset after a drop and
-       after a geometry error raises nothing more
+     - bench run ``test=core_reset_cut``: a core reset after a geometry
+       cut and after tile frames dropped at their first beat raises nothing
    * - E7
      - EVENTS bits are sticky, so a check that clears them once per frame
        cannot see a second event that lands before the clear.
      - low
-     - The test reads and clears EVENTS until the bound has passed after
-       each case, and adds a second reset during a clear, another reset
-       before ``rst_core_n``, and the power-up case.
-     - bench run ``test=core_reset_cut``; own check ``make eco1-own-checks``
+     - The test reads EVENTS continuously and clears every bit it sees, so
+       raises more than about 50 ns apart are counted. It adds a second
+       reset during a clear, the other resets after ``rst_core_n``, and the
+       power-up case runs in the own four-state check.
+     - bench run ``test=core_reset_cut``; ``make eco1-own-checks``
        (four-state power-up run of the patched RTL)
+   * - E8
+     - A core reset in the cycle after a first beat's handshake cut the
+       frame with no flag: the frame reaches ``frame_admission``, and the
+       count, one cycle after the input register.
+     - high
+     - A first beat with writeback on in the input register
+       (``frame_opening``) sets the flag as well.
+     - bench run ``test=core_reset_cut``: failed on the first patch, passes
+       on the fixed one
