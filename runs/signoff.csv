@@ -13,3 +13,17 @@ dipladenia_wb,setup_slack_ns,0.052573
 dipladenia_wb,synth_cells,30475
 dipladenia_wb,timed_endpoints,33466
 dipladenia_wb,wire_length_um,338015
+dipladenia_wb_eco1,bench_pixels_per_cycle,1.9977
+dipladenia_wb_eco1,cell_area_um2,5716.54
+dipladenia_wb_eco1,core_area_um2,31728.4
+dipladenia_wb_eco1,die_area_um2,33319.4
+dipladenia_wb_eco1,excepted_endpoints,720
+dipladenia_wb_eco1,exceptions,14
+dipladenia_wb_eco1,hold_slack_ns,0.004242
+dipladenia_wb_eco1,max_delays_ns,0.943
+dipladenia_wb_eco1,period_ns,0.943
+dipladenia_wb_eco1,power_mw,64.9422
+dipladenia_wb_eco1,setup_slack_ns,0.039706
+dipladenia_wb_eco1,synth_cells,32473
+dipladenia_wb_eco1,timed_endpoints,33484
+dipladenia_wb_eco1,wire_length_um,339518
