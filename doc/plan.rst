@@ -911,3 +911,7 @@ RTL freeze
 The RTL is frozen at commit 0f8dcc4, the RTL of the signed-off layout. A
 later RTL change needs a reason from a report, a review or a failing test,
 and is recorded in the run table with the layout that follows it.
+
+Release 1.1 changes the RTL as a functional ECO. The frozen RTL, testbench
+and design description stay as they are, and the change stands as patches
+in ``eco/`` (*Dipladenia-WB release 1.1 change plan*).

@@ -13,9 +13,9 @@ The first pass is the layout that the flow scripts were committed with.
 - Area and cells are the placed standard cells without fill and taps, as
   sign-off counts them (area in um2).
 
-=========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
+=========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 Run        Stage         WNS     TNS   Hold   Overflow  DRC  Area     Cells   Record
-=========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
+=========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 First      GDS           +31.7   0     +6.4   not kept  0    5,610    36,232  none
 R1         sign-off      +71.0   0     +6.7   7         0    5,704    37,120  ``r1_scan_gates.rst``
 R2         last stage    +3.4    0     -32.3  not kept  0    none     none    ``r2_shift_balance.rst``
@@ -27,7 +27,10 @@ R7         sign-off      +66.1   0     +6.1   6         0    5,688    36,351  ``
 R8         sign-off      +44.7   0     +10.2  23        0    5,701    36,333  ``r8_scan_clock_branches.rst``
 R9         sign-off      +44.7   0     +10.2  23        0    5,701    36,333  ``r9_clean_signoff.rst``
 R10        release       +44.7   0     +10.2  23        0    5,701    36,333  ``r10_release.rst``
-=========  ============  ======  ====  =====  ========  ===  =======  ======  ==========================
+R11        release       +44.7   0     +10.2  23        0    5,701    36,333  ``r11_release_1_0_rebuild.rst``
+R12        ECO           +31.4   0     +10.2  none      0    5,717    36,482  ``r12_eco1_layout.rst``
+R13        release       +31.4   0     +10.2  none      0    5,717    36,482  ``r13_eco1_clean.rst``
+=========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
 with ``OUTSTANDING`` at 48 (31,996 synthesized cells), and R5 to R8 the
@@ -36,3 +39,11 @@ netlist of the RTL that followed (30,475 cells). R9 and R10 are
 ``signoff.csv`` holds the figures of the R8 sign-off, written by
 ``signoff run --record``, which R9 and R10 matched. The read-back of the
 hand-off views on the R7 layout is recorded in ``handoff_readback.rst``.
+
+R11 rebuilt release 1.0 from a clean checkout after the release 1.1 work.
+R12 and R13 are release 1.1, the functional ECO on the release 1.0
+database (variant ``eco1``). Their WNS and hold are the ECO stage's own
+timing of its layout, in ``func``, as the stage prints it. The ECO routes
+only the touched nets, so it has no overflow of its own. R12 wrote the
+release 1.1 rows of ``signoff.csv``, and R13 is ``make eco1`` from a clean
+checkout.
