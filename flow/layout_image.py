@@ -115,6 +115,7 @@ buffer_groups = [
     ("repair buffers", r"^(rebuffer|load_slew|wire|max_length|max_cap|split)\d"),
     ("port buffers", r"^(input|output|port_)"),
     ("scan stitching", r"^(scan_in_|scan_out_|bl_ready_shift)"),
+    ("spare cells", r"^spare\d"),
 ]
 unnamed = re.compile(r"^(_\d+_(_\d+)?|remap\d+)$")
 
@@ -174,6 +175,7 @@ group_colours = {
     "repair buffers": "#a8a8a8",
     "port buffers": "#ff00ff",
     "scan stitching": "#00a0a0",
+    "spare cells": "#00ff00",
     "other cells": "#d0d0d0",
     "unattributed logic": "#d0d0d0",
 }
