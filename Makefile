@@ -305,7 +305,7 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function test-eco-netlist ci-flow ci-early ci-equivalence check-floorplan
+ci: ci-unit ci-function eco1-function spare-function test-eco-netlist test-spare-check test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh
@@ -358,6 +358,12 @@ ECO1_REPORTS  = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/$(ECO1_VARIANT)
 ECO1_HANDOFF  = build/handoff_eco1
 
 -include flow/eco1.mk
+
+# Release 1.2 layout: the release 1.1 netlist laid out anew with spare cells.
+-include flow/spare.mk
+
+# Spare-cell check of the release 1.2 layout.
+-include scripts/spare_check.mk
 
 .PHONY: eco1 eco1-sources eco1-synth eco1-signoff-check eco1-own-checks eco1-integration-tables eco1-handoff \
         eco1-handoff-check eco1-lef-check eco1-function eco1-image
@@ -439,3 +445,90 @@ eco1:
 	$(MAKE) --no-print-directory eco1-synth
 	$(MAKE) --no-print-directory eco1-layout
 	$(call own_run_all,$(ECO1_PARTS),make eco1)
+
+# RELEASE 1.2 REVISION
+# The release 1.1 sources laid out anew with spare cells (flow/spare.mk),
+# judged by their own sign-off configuration and the own checks of the
+# block, the spare check among them. The frozen table and the LEF check
+# compare the revision's abstract with release 1.0's, so its layout and
+# views are built first.
+SPARE_HANDOFF  = build/handoff_spare
+SPARE_OWN_DIR  = build/own_spare
+SPARE_OWN_ARGS = OWN_VARIANT=$(SPARE_ECO_VARIANT) OWN_DIR=$(SPARE_OWN_DIR) OWN_REPORTS=$(SPARE_REPORTS) \
+  OWN_LOGS="$(SPARE_LOGS) $(SPARE_ECO_LOGS)" SCAN_SHIFT_CHAINS=$(SPARE_REPORTS)/scan_chains.txt \
+  CLOCK_PLAN_TABLE=doc/clock_plan_table_spare.rst
+LEF_CASE_DIR   = tests/cases/lef_compare
+LEF_CASES      = $(wildcard $(LEF_CASE_DIR)/*.sed)
+LEF_CASES_OUT  = build/lef_compare_cases
+
+.PHONY: spare spare-function spare-signoff-check spare-own-checks spare-integration-tables spare-handoff \
+        spare-handoff-check spare-lef-check spare-image test-lef-compare
+
+# The lock and design checks of the revision's configuration, which CI runs.
+# Its bench, coverage and mutants are those of release 1.1, whose sources it
+# shares.
+spare-function: $(ECO1_DESIGN)
+	signoff run signoff/$(DESIGN)_spare.toml --only lock,design --out $(CI_OUT)/spare_function
+
+spare-signoff-check:
+	signoff run signoff/$(DESIGN)_spare.toml -v
+
+spare-own-checks: $(ECO1_DESIGN)
+	$(call own_run_all,spare-own-block spare-check,spare own checks)
+
+.PHONY: spare-own-block
+spare-own-block:
+	$(MAKE) --no-print-directory own-checks $(SPARE_OWN_ARGS) OWN_RTL="$$($(ECO1_FILES))"
+
+spare-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(SPARE_OWN_ARGS) INTEGRATION_REPORTS=$(SPARE_REPORTS) \
+	  INTEGRATION_TABLES=doc/integration_tables_spare.rst
+
+spare-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(SPARE_ECO_VARIANT) HANDOFF_DIR=$(SPARE_HANDOFF)
+
+spare-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=$(SPARE_ECO_VARIANT) HANDOFF_DIR=$(SPARE_HANDOFF) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_spare/report.json
+	$(MAKE) --no-print-directory spare-lef-check
+
+# The revision keeps release 1.0's pins, and its LEF must show them unchanged.
+spare-lef-check:
+	python3 scripts/lef_compare.py --reference $(HANDOFF_DIR)/$(DESIGN).lef --revision $(SPARE_HANDOFF)/$(DESIGN).lef
+
+# The README's picture of release 1.2 (doc/layout_spare.png).
+spare-image:
+	$(call layout_image,$(SPARE_ECO_RESULTS)/6_final.def,$(abspath doc/layout_spare.png),release 1.2 layout,7_4_spare_image)
+
+# Each case damages the revision LEF of the pair in tests/cases/lef_compare,
+# which must pass first.
+test-lef-compare:
+	@test -n "$(LEF_CASES)"
+	@mkdir -p $(LEF_CASES_OUT)
+	@python3 scripts/lef_compare.py --reference $(LEF_CASE_DIR)/reference.lef --revision $(LEF_CASE_DIR)/revision.lef \
+	  > $(LEF_CASES_OUT)/pair.log 2>&1 || { cat $(LEF_CASES_OUT)/pair.log; echo "NOT PASSED: the undamaged pair"; exit 1; }
+	@for case in $(LEF_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(LEF_CASE_DIR)/revision.lef > $(LEF_CASES_OUT)/$$name.lef; \
+	  if cmp -s $(LEF_CASES_OUT)/$$name.lef $(LEF_CASE_DIR)/revision.lef; then echo "NO DAMAGE: $$case"; exit 1; fi; \
+	  if python3 scripts/lef_compare.py --reference $(LEF_CASE_DIR)/reference.lef --revision $(LEF_CASES_OUT)/$$name.lef \
+	      > $(LEF_CASES_OUT)/$$name.log 2>&1; then \
+	    echo "NOT CAUGHT: $$case passed"; exit 1; \
+	  fi; \
+	  sed -n 's/^# Expected: //p' $$case | while read -r expected; do \
+	    grep -qF -- "$$expected" $(LEF_CASES_OUT)/$$name.log || { echo "NOT CAUGHT: $$case ($$expected)"; exit 1; }; \
+	  done || exit 1; \
+	  echo "caught $$case: $$(grep -m1 -F 'lef compare: FAIL' $(LEF_CASES_OUT)/$$name.log)"; \
+	done
+
+# The revision from a clean checkout: the release 1.0 database and views,
+# the release 1.1 sources and their synthesis, the revision's layout, then
+# sign-off, the own checks, the tables, the views and their read-back, each
+# whatever the others give.
+SPARE_PARTS = spare-signoff-check spare-own-checks spare-integration-tables spare-handoff spare-handoff-check spare-image
+spare:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory spare-layout
+	$(call own_run_all,$(SPARE_PARTS),make spare)
