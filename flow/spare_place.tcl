@@ -9,11 +9,10 @@ set ::spare_block $block
 # GROUP
 # Two rows, flops and the wide cells in the first. Inputs of NAND and AOI
 # gates take the high tie, all others the low one.
-set spare_pitch 25.0
 set spare_flavour ASAP7_75t_L
 set spare_rows {
   {SDFHx1 SDFHx1 XOR2x2 BUFx8 TIELOx1 TIEHIx1}
-  {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1}
+  {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 BUFx2 BUFx2}
 }
 set spare_high_inputs {NAND2x1 AOI21x1 AOI22x1}
 
@@ -67,11 +66,16 @@ if {[$core xMax] - $edge > 5 * $dbu} {
 }
 
 # FREE SITES
+# Groups keep 3 um from a macro, so that a fix's wires need not cross the
+# crowded pin edges.
+set macro_margin [expr {3 * $dbu}]
 set ::spare_taken {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
     set box [$inst getBBox]
-    lappend ::spare_taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set margin [expr {[[$inst getMaster] isBlock] ? $macro_margin : 0}]
+    lappend ::spare_taken [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
 foreach blockage [$block getBlockages] {
@@ -135,12 +139,14 @@ proc spare_site {x y width height site_width core} {
 }
 
 # ANCHORS
-# Each region is cut into equal cells no wider or taller than the pitch,
-# with a group at the centre of each.
-set pitch [expr {$spare_pitch * $dbu}]
+# Each region is cut into equal cells no wider or taller than its pitch,
+# with a group at the centre of each. The north band holds three quarters of
+# the logic, the whole data path from the converter to the AXI master and
+# the panel side, so it gets the finer pitch.
 set anchors {}
 foreach region $regions {
   lassign $region name x0 y0 x1 y1
+  set pitch [expr {($name eq "north" ? 20.0 : 25.0) * $dbu}]
   set columns [expr {int(ceil(($x1 - $x0) / $pitch))}]
   set lines [expr {int(ceil(($y1 - $y0) / $pitch))}]
   for {set line 0} {$line < $lines} {incr line} {
