@@ -4,8 +4,9 @@
 SPARE_CHECK_LEF_DIR       = $(FLOW_HOME)/platforms/asap7/lef
 SPARE_CHECK_DEF          ?= $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/spare_eco/6_final.def
 SPARE_CHECK_SITES        ?= $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/spare/spare_sites.txt
-SPARE_CHECK_MIX          ?= SDFHx1=2 XOR2x2=1 BUFx8=1 TIELOx1=1 TIEHIx1=1 INVx2=2 NAND2x1=2 NOR2x1=2 AOI21x1=1 OAI21x1=1 AOI22x1=1 OAI22x1=1
-SPARE_CHECK_MAX_DISTANCE ?= 30
+SPARE_CHECK_MIX          ?= SDFHx1=2 XOR2x2=1 BUFx8=1 TIELOx1=1 TIEHIx1=1 INVx2=2 NAND2x1=2 NOR2x1=2 AOI21x1=1 OAI21x1=1 AOI22x1=1 OAI22x1=1 BUFx2=2
+SPARE_CHECK_MAX_DISTANCE ?= 26
+SPARE_CHECK_REGIONS      ?= south=9 west=4 channel0=4 channel1=4 channel2=4 channel3=4 north=33
 SPARE_CHECK_LEFS         ?= $(wildcard $(SPARE_CHECK_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(SPARE_CHECK_LEF_DIR)/$(macro).lef)
 SPARE_CHECK_OUT          ?= build/own_spare/spare_check.txt
@@ -16,6 +17,7 @@ SPARE_CHECK_SCAN         ?= $(dir $(SPARE_CHECK_SITES))
 spare-check:
 	python3 scripts/spare_check.py --def $(SPARE_CHECK_DEF) --sites $(SPARE_CHECK_SITES) --mix "$(SPARE_CHECK_MIX)" \
 	  $(addprefix --lef ,$(SPARE_CHECK_LEFS)) --max-distance $(SPARE_CHECK_MAX_DISTANCE) --out $(SPARE_CHECK_OUT) \
+	  --regions "$(SPARE_CHECK_REGIONS)" --clock-groups $(SPARE_CHECK_SCAN)clock_groups.txt \
 	  --chains $(SPARE_CHECK_SCAN)scan_chains.txt --chain-flops $(SPARE_CHECK_SCAN)scan_chain_flops.txt
 
 # FAILURE CASES
@@ -29,8 +31,10 @@ SPARE_CASES             = $(wildcard $(SPARE_CASE_DIR)/*.sed)
 SPARE_CASES_OUT         = build/spare_check_cases
 SPARE_CASE_MIX          = SDFHx1=2 XOR2x2=1 BUFx8=1 TIELOx1=1 TIEHIx1=1 INVx2=2 NAND2x1=2 NOR2x1=2 AOI21x1=1 OAI21x1=1 AOI22x1=1 OAI22x1=1
 SPARE_CASE_MAX_DISTANCE = 20
+SPARE_CASE_REGIONS      = south=1 north=1
 SPARE_CASE_RUN          = python3 scripts/spare_check.py --mix "$(SPARE_CASE_MIX)" \
-  --lef $(SPARE_CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --max-distance $(SPARE_CASE_MAX_DISTANCE)
+  --lef $(SPARE_CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --max-distance $(SPARE_CASE_MAX_DISTANCE) \
+  --regions "$(SPARE_CASE_REGIONS)"
 
 test-spare-check:
 	@test -n "$(SPARE_CASES)"

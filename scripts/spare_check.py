@@ -308,6 +308,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--max-distance", type=float, required=True, help="um, to the nearest spare of each type")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--regions", required=True, help="groups of each region, as 'south=9 west=4 ...'")
+    parser.add_argument("--clock-groups", help="clock_groups.txt, for the scheduled groups of clock pins")
     parser.add_argument("--chains", help="scan_chains.txt, for the clock of each chain")
     parser.add_argument("--chain-flops", help="scan_chain_flops.txt, for the flops of each clock")
     arguments = parser.parse_args()
@@ -325,6 +327,7 @@ def main():
         if bound <= 0:
             raise Unreadable(f"the distance bound {bound} um is not positive")
         mix = read_mix(arguments.mix)
+        planned_regions = read_mix(arguments.regions)
         masters = read_lef(arguments.lef)
         record = read_sites(arguments.sites)
         units, components, nets = read_def(arguments.def_file)
@@ -357,6 +360,13 @@ def main():
         for kind in sorted(set(counts) - set(mix)):
             fault(f"{name} has {counts[kind]} {kind}, which the plan does not hold")
 
+    found_regions = {}
+    for group in groups.values():
+        found_regions[group["region"]] = found_regions.get(group["region"], 0) + 1
+    for region in sorted(set(planned_regions) | set(found_regions)):
+        if found_regions.get(region, 0) != planned_regions.get(region, 0):
+            fault(f"region {region} has {found_regions.get(region, 0)} groups, the plan {planned_regions.get(region, 0)}")
+
     # SPARE CELLS IN THE LAYOUT
     status = {}
     present = {}
@@ -374,8 +384,8 @@ def main():
         present[name] = placed
         if placed["master"] != cell["master"]:
             fault(f"{label} is {placed['master']}, the record {cell['master']}")
-        if placed["status"] not in ("FIXED", "PLACED"):
-            fault(f"{label} is {placed['status']}, not FIXED or PLACED")
+        if placed["status"] != "FIXED":
+            fault(f"{label} is {placed['status']}, not FIXED")
             continue
         status[placed["status"]] = status.get(placed["status"], 0) + 1
         x, y = round(cell["x"] * units), round(cell["y"] * units)
@@ -500,7 +510,7 @@ def main():
     for kind in mix:
         located = [(*centre(placed, masters[placed["master"]], units), name) for name, placed in present.items()
                    if spares[name]["type"] == kind and placed["master"] == spares[name]["master"]
-                   and placed["status"] in ("FIXED", "PLACED")]
+                   and placed["status"] == "FIXED"]
         if not located:
             fault(f"no {kind} spare is left in the layout")
             continue
@@ -531,6 +541,12 @@ def main():
             for line in read_text(arguments.chains).splitlines():
                 if line.strip() and not line.startswith("#"):
                     clock_of[line.split()[0]] = line.split()[1]
+            scheduled = {}
+            if arguments.clock_groups:
+                for line in read_text(arguments.clock_groups).splitlines():
+                    if line.strip() and not line.startswith("#"):
+                        group_name, pin = line.split()[:2]
+                        scheduled[pin.rsplit("/", 1)[0]] = group_name
             for line in read_text(arguments.chain_flops).splitlines():
                 if line.strip() and not line.startswith("#"):
                     chain, _, flop = line.split()[:3]
@@ -538,7 +554,8 @@ def main():
                     if chain not in clock_of or placed is None or placed["x"] is None:
                         fault(f"scan flop {flop} of chain {chain} is not in the layout or its chain has no clock")
                         continue
-                    flops_of.setdefault(clock_of[chain], []).append(
+                    clock = clock_of[chain] + (f" {scheduled[flop]}" if flop in scheduled else "")
+                    flops_of.setdefault(clock, []).append(
                         centre(placed, masters[placed["master"]], units))
         except (OSError, TypeError, IndexError) as error:
             fault(f"the scan records cannot be read ({error})")
