@@ -114,3 +114,16 @@ script (``scripts/clock_plan_table.tcl``), which writes them anew at each
 run.
 
 .. include:: clock_plan_table.rst
+
+Release 1.2
+-----------
+
+Release 1.2 is laid out anew with the same trees, schedule and scripts, so
+the groups and offsets above hold for it. Its spare flops have their clock
+pins tied low and are sinks of no tree. A fix that uses one connects it to
+a leaf of the schedule group of the flops that it works with
+(*Dipladenia-WB release 1.2 plan*, Connections). The tables of the revision's
+routed layout follow.
+
+.. include:: clock_plan_table_spare.rst
+

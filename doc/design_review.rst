@@ -264,3 +264,92 @@ fixed.
        (``frame_opening``) sets the flag as well.
      - bench run ``test=core_reset_cut``: failed on the first patch, passes
        on the fixed one
+
+Release 1.2 review
+------------------
+
+The release 1.2 spare-cell plan (*Dipladenia-WB release 1.2 plan*) was
+reviewed against the requirements, the block plan and the first layout of
+the revision, working through a fix in each region for a flop of each
+clock, a fix beside each kind of macro, IR drop and density at the groups,
+and what each stage of the flow could do to a spare. The plan and the
+placement stage carry the fixes below. Cases that passed: same-tree skew
+and hold for a spare flop on a main leaf, reach to every macro's pins, IR
+drop and channel density, the protection at every stage, and the tie
+scheme.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A fix of a blender port flop (``bl_ready``, ``input_pixel[42]``)
+       that followed the rule "nearest leaf of its domain" landed on a
+       main ``clk_core`` leaf, 125.8 ps later than the blender group at
+       SS. ``bl_ready`` would miss its budget by about 80 ps, and an input
+       flop would miss hold at FF by 82 ps.
+     - high
+     - The rule is the leaf of the schedule group of the flops that the
+       fix works with. The spare check gives the blender port group its
+       own distances, and each group holds two hold buffers.
+     - ``make spare-check`` (clock domain table); plan, Connections
+   * - P2
+     - "A 40 um wire adds only a few picoseconds": a ``NAND2x1`` driving
+       6.9 fF more costs about 41 ps at SS, against +16.8 ps of flow slack
+       on ``clk_core`` at the time.
+     - medium
+     - The plan gives the cost per micrometre (about 0.9 ps at SS for the
+       x1 and x2 gates, 0.14 for ``BUFx8``) and allows a spare only on a
+       path whose slack covers it.
+     - plan, Group size and placement
+   * - P3
+     - The mix and count were not derived. The release 1.1 change mapped
+       onto the spare types needs about 275 cells with 27 XOR functions in
+       a 55 x 42 um box. The south band held 1.2% of the cells and 16% of
+       the groups.
+     - medium
+     - The reserve is sized for small fixes and the plan says that a
+       change of release 1.1's size needs new base layers. The north band
+       takes a 20 um pitch (33 groups against 27), and the mix gains two
+       ``BUFx2`` for hold fixes.
+     - ``make spare-check`` (groups per region)
+   * - P4
+     - The check did not hold the plan. Its bound was 30 um where the plan
+       claimed about 21, 48 of the 56 groups could each be removed with
+       the check still passing, and it accepted ``PLACED``.
+     - medium
+     - The bound is derived from the grid (26 um), the check holds the
+       number of groups in each region and accepts only ``FIXED``.
+     - ``make test-spare-check`` (cases ``group_region``,
+       ``cell_unfixed``, ``far_cell``)
+   * - P5
+     - Global routing overflowed at two bank channel mouths and at the
+       drain regfile pin edges, 1.3 to 2.4 um from three groups. An ECO
+       route there would have to pass the crowded edge.
+     - low
+     - Groups keep 3 um from every macro. No trial ECO route was made, so
+       the limit stands in the plan.
+     - plan, Limits
+   * - P6
+     - A spare flop put to use could stay off the chains, against every
+       functional flop on a chain, and "SI, SE and one chain link" left
+       out the chain's polarity and the ``scan_en`` route.
+     - low
+     - A fix must stitch a used spare flop, with an ``INVx2`` of the group
+       for the polarity or a new parity in the chain record.
+     - plan, Connections
+   * - P7
+     - Figures that did not follow from the data: the group counts at
+       other pitches, the share of free area, the leaf distance (up to
+       13.9 um, not a few micrometres), netlist counts of release 1.1 given
+       for the revision, and the ``bl_ready`` move missing from the Layout
+       section.
+     - low
+     - Each figure was recomputed from the placement script's grid, the
+       synthesized netlist and the revision's layout.
+     - plan

@@ -782,6 +782,9 @@ The outline is a 3:2 rectangle with its long edges north and south.
 - Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps across
   the core and over the macros to their M4 supply pins, M7 straps, and an
   M8 and M9 mesh that carries the block's VDD and VSS pins on M9.
+- From release 1.2 the core also holds 62 groups of spare cells for
+  metal-only fixes, placed by region from the bank row
+  (*Dipladenia-WB release 1.2 plan*).
 
 Clock plan
 ----------
@@ -834,6 +837,7 @@ Scan
   clocks run in shift.
 - SDFHx1 has only an inverted output, so a chain inverts at each stage. The
   scan shift simulation accounts for each chain's parity.
+- Spare flops (release 1.2) are on no chain until a fix puts them to use.
 
 Verification
 ------------
