@@ -42,6 +42,16 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
+Release 1.2 is the current release and is handed over from its own
+layout: ``make spare-handoff`` writes the views into ``build/handoff_spare``
+and ``make spare-handoff-check`` reads them back and requires the LEF's pins
+to equal release 1.0's (``scripts/lef_compare.py``), so a chip floorplan made
+with release 1.0 stands. Nothing else of the LEF differs either, because
+its obstructions cover the whole outline on the threshold-voltage layers
+and on M1 to M8, so a new placement and routing leave it unchanged. The
+netlist, GDS, SPEF, Liberty and SDC views
+are those of a new layout and replace the earlier ones as a set.
+
 Release 1.1 is handed over from the ECO's layout: ``make eco1-handoff``
 writes the views into ``build/handoff_eco1`` and ``make eco1-handoff-check``
 reads them back, and also requires its LEF to equal release 1.0's, so a chip
@@ -80,7 +90,7 @@ to south, north and south pins from west to east, and a bus that runs in
 order is given by its first and last pin. The pin shapes themselves are in
 the LEF.
 
-.. include:: integration_tables_eco1.rst
+.. include:: integration_tables_spare.rst
    :start-after: .. integration-tables: pin edges
    :end-before: .. integration-tables: supply pins
 
@@ -129,7 +139,7 @@ the OCV derates, as the clock-plan runs time it (*Dipladenia-WB clock plan*,
 Achieved latency). In ``shift`` every tree is clocked from ``scan_clk``
 through its clock mux, so those rows count from the ``scan_clk`` pin.
 
-.. include:: integration_tables_eco1.rst
+.. include:: integration_tables_spare.rst
    :start-after: .. integration-tables: clock insertion
    :end-before: .. integration-tables: scan chains
 
@@ -344,6 +354,13 @@ flops delivers at ``scan_out`` the inverse of what was shifted in. Reset
 synchronizer flops are not on any chain. The table is generated from the
 stitch's records of the final layout.
 
+In release 1.2 every functional flop is on a chain, the eleven that the
+release 1.1 ECO added included: 7,408 scan flops, against 7,397 in release
+1.0 and 7,396 in release 1.1. The chains are stitched anew, so their order
+and lengths are those of the table below, not of the earlier releases, and
+the test program must be regenerated from the release 1.2 netlist. The
+spare flops are on no chain (Spare cells).
+
 Release 1.1 left the chains of release 1.0 in place. An inverter took the
 place of the removed ``u_axi_write_master.frame_open_q`` on chain 5, which
 is one flop shorter and keeps its polarity. The eleven flops that the ECO
@@ -372,7 +389,24 @@ In scan shift they run on ``scan_clk`` with their functional inputs, so
 ATPG must treat them as uncontrolled and unobserved. Their stuck-at faults
 are not covered by scan.
 
-.. include:: integration_tables_eco1.rst
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 holds 62 groups of 18 spare cells for fixes in metal alone
+(*Dipladenia-WB release 1.2 plan*). They are in the netlist, the GDS and the
+SPEF as ordinary cells named ``spareNN_<cell>_<k>``, on tie nets
+``spareNN_low`` and ``spareNN_high``:
+
+- every input is tied through its group's own tie cells and every output is
+  open, so the spares add no load, no timing path and no switching;
+- the spare flops have their clock, data, scan input and scan enable tied
+  low, are on no chain and are sinks of no tree, so ATPG sees them as
+  constant and their faults are untestable until a fix uses them;
+- a fix that uses a spare changes only metal, lists ``spare*`` under
+  ``except`` in its frozen table, puts a used spare flop on a chain and
+  delivers a new netlist, SPEF and test program with the new metal.
+
+.. include:: integration_tables_spare.rst
    :start-after: .. integration-tables: scan chains
    :end-before: .. integration-tables: end
 
@@ -392,7 +426,7 @@ Power
 
 The supply pins are generated from the final layout:
 
-.. include:: integration_tables_eco1.rst
+.. include:: integration_tables_spare.rst
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: clock insertion
 
