@@ -49,7 +49,7 @@ model = ["models/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched after global placement, where the scan ports get AND gates with scan_mode and bl_ready a delayed copy for scan shift. The RTL ties scan_out low."
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement, where the scan ports get AND gates with scan_mode and bl_ready a delayed copy for scan shift. The RTL ties scan_out low. Release 1.2 has eight chains of 7,408 flops, the eleven flops of the release 1.1 ECO included (five of 1,018 on clk_core, 1,541 on clk_fab, 232 on clk_pix, 545 on clk_cfg). Spare flops are on no chain."
 
 # PIN TIMING
 [[timing.offset]]
