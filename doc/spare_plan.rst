@@ -28,12 +28,12 @@ netlist. The hook after global placement does three things:
 - It moves the ``bl_ready`` flop, the inverter behind it and its port
   buffer to the ``bl_ready`` pin, and keeps the 8 delay buffers that give
   ``bl_ready`` its hold margin in scan shift out of repair. On the first
-  layout of the revision, global placement drew the flop 85 um east, to the
-  input handshake that it also feeds, the port buffer stayed beside it while
-  the stitch put the shift mux at the pin, and repair then hung the
-  functional inverter behind the first delay buffer. The port missed its
-  output budget at SS by 6.9 ps. The flop's own input has about 490 ps to
-  spare, so it loses nothing at the pin.
+  layout of the revision (run R14), global placement drew the flop 85 um
+  east, to the input handshake that it also feeds. The port buffer stayed
+  beside it while the stitch put the shift mux at the pin, and repair then
+  hung the functional inverter behind the first delay buffer. The port
+  missed its output budget at SS by 6.9 ps. The flop's own input has about
+  490 ps to spare, so it loses nothing at the pin.
 - It places the spare groups, after the chains, so that no spare flop can
   join one.
 
@@ -56,8 +56,9 @@ fix needs.
      - use in a fix
    * - ``SDFHx1``
      - 2
-     - A register in any domain. Every functional flop of the design is
-       this cell or its drive variants (7,397 flops), so a spare can take a
+     - A register in any domain. Every functional flop of the design maps
+       to this cell or a stronger one in the layout (7,408 flops, 7,397 of
+       them ``DFFHQNx1`` in the synthesized netlist), so a spare can take a
        flop's place where its load allows. Two allow a two-stage delay or a
        synchronizer.
    * - ``INVx2``
@@ -86,8 +87,8 @@ fix needs.
        0.8 ps/fF, so such a net (26 fF) costs it about 21 ps.
    * - ``BUFx2``
      - 2
-     - Hold fixes. It is the cell that hold repair uses (2,829 of the
-       release 1.2 hold buffers), about 23 ps at SS.
+     - Hold fixes. It is the cell that hold repair uses most (3,193 of the
+       3,662 hold buffers of run R15), about 23 ps at SS.
    * - ``TIELOx1``, ``TIEHIx1``
      - 1 each
      - Hold every input of the group, and give a fix its constants.
@@ -130,8 +131,8 @@ is the east end of the north band.
 
 Each region is cut into equal cells no wider or taller than its pitch,
 with a group at the centre of each. The pitch is 25 um, and 20 um in the
-north band, which carries three quarters of the logic (75.6% of the cells
-on the first layout of the revision) and the whole data path from the
+north band, which carries three quarters of the logic (75.5% of the
+standard cells in run R15) and the whole data path from the
 converter to the AXI master and the panel. Where a centre falls on a macro,
 or within 3 um of one, the group takes the free pair of rows nearest to it,
 so that a fix's wires need not cross the crowded pin edges of the banks and
@@ -277,9 +278,10 @@ Cost
 - Area: 141.9 um2. Final utilization rises by about 0.45 points.
 - Power: leakage only, since no spare input switches. The power check of
   each run gives the block's total.
-- IR drop: the groups draw no switching current. The first layout of the
-  revision read 1.40% on VDD and 1.38% on VSS, against 1.39% and 1.37% for
-  release 1.1.
+- IR drop: the groups draw no switching current. Run R15 read 1.40% on
+  VDD and 1.44% on VSS, against 1.39% and 1.37% for release 1.1. The VSS
+  peak is at a ``clk_core`` leaf buffer beside the drain FIFO, not at a
+  group.
 - Density: a group takes 2.3 um2 of a grid cell of 415 um2 (north band
   350 um2), under 1% of the local row area, and 1.1% in a bank channel
   (14 x 21 um of rows).
@@ -293,7 +295,7 @@ Limits
   may need a faster cell than any spare.
 - A change of release 1.1's size needs new base layers.
 - The ECO routes near the bank and regfile pin edges were not tried. Global
-  routing of the first layout showed overflowing gcells at two channel
+  routing of the first layout (run R14) showed overflowing gcells at two channel
   mouths and at the drain regfile pin edges, which the detailed router
   cleared. Groups keep 3 um from every macro, but a fix's wire to a pin in
   such a spot must still pass it.
