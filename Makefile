@@ -490,7 +490,6 @@ spare-handoff:
 spare-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=$(SPARE_ECO_VARIANT) HANDOFF_DIR=$(SPARE_HANDOFF) \
 	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_spare/report.json
-	$(MAKE) --no-print-directory spare-lef-check
 
 # The revision keeps release 1.0's pins, and its LEF must show them unchanged.
 spare-lef-check:
@@ -525,7 +524,8 @@ test-lef-compare:
 # the release 1.1 sources and their synthesis, the revision's layout, then
 # sign-off, the own checks, the tables, the views and their read-back, each
 # whatever the others give.
-SPARE_PARTS = spare-signoff-check spare-own-checks spare-integration-tables spare-handoff spare-handoff-check spare-image
+SPARE_PARTS = spare-signoff-check spare-own-checks spare-integration-tables spare-handoff spare-handoff-check \
+  spare-lef-check spare-image
 spare:
 	$(MAKE) --no-print-directory signoff-layout
 	$(MAKE) --no-print-directory handoff
