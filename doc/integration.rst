@@ -44,9 +44,9 @@ Hand-off views
 
 Release 1.2 is the current release and is handed over from its own
 layout: ``make spare-handoff`` writes the views into ``build/handoff_spare``
-and ``make spare-handoff-check`` reads them back and requires the LEF's pins
-to equal release 1.0's (``scripts/lef_compare.py``), so a chip floorplan made
-with release 1.0 stands. Nothing else of the LEF differs either, because
+and ``make spare-handoff-check`` reads them back. ``make spare-lef-check``
+requires the LEF's pins to equal release 1.0's (``scripts/lef_compare.py``),
+so a chip floorplan made with release 1.0 stands. Nothing else of the LEF differs either, because
 its obstructions cover the whole outline on the threshold-voltage layers
 and on M1 to M8, so a new placement and routing leave it unchanged. The
 netlist, GDS, SPEF, Liberty and SDC views
@@ -355,8 +355,8 @@ synchronizer flops are not on any chain. The table is generated from the
 stitch's records of the final layout.
 
 In release 1.2 every functional flop is on a chain, the eleven that the
-release 1.1 ECO added included: 7,408 scan flops, against 7,397 in release
-1.0 and 7,396 in release 1.1. The chains are stitched anew, so their order
+release 1.1 ECO added included: 7,408 scan flops, against 7,398 in release
+1.0 and 7,397 in release 1.1. The chains are stitched anew, so their order
 and lengths are those of the table below, not of the earlier releases, and
 the test program must be regenerated from the release 1.2 netlist. The
 spare flops are on no chain (Spare cells).
@@ -467,6 +467,13 @@ own sources.
 
 Known weaknesses
 ----------------
+
+- The Liberty views of release 1.2 miss the read-back bounds at two ports
+  (run R16): ``cfg_wdata[21]`` input hold reads 14.5 ps at SS and 10.9 ps
+  at TT less slack than the block, and ``bl_sof`` input hold at TT 4.3 ps
+  more, against bounds of 10 and 4 ps. FF is within both. A top that times
+  the block through these views should check those two ports flat, with
+  the netlist and SPEF.
 
 - The block places about 36,000 cells, not the 50,000 that the
   Dipladenia-WB requirements estimated (*Dipladenia-WB block plan*, Sizes

@@ -251,9 +251,12 @@ remove dead logic or buffer tie nets never see them.
      - none
      - tie nets are routed like other nets
 
-The flops get no ``dont_touch``, because the tree builder is known to stop
-on a ``dont_touch`` register. This was not tried here. With a tied clock
-and an open output, no step has a path through them to repair.
+The flops get no ``dont_touch``. With a tied clock and an open output, no
+step has a path through them to repair, and the spare check confirms that
+none was changed. A trial with the spare flops ``dont_touch`` ran through
+the tree builder without error, but gave a different layout (100 fewer
+components in the routed DEF), so the flag was not adopted for the
+layouts signed off here.
 
 The spare check (``scripts/spare_check.py``) holds the final layout to the
 plan:

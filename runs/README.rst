@@ -30,6 +30,10 @@ R10        release       +44.7   0     +10.2  23        0    5,701    36,333  ``
 R11        release       +44.7   0     +10.2  23        0    5,701    36,333  ``r11_release_1_0_rebuild.rst``
 R12        ECO           +31.4   0     +10.2  none      0    5,717    36,482  ``r12_eco1_layout.rst``
 R13        release       +31.4   0     +10.2  none      0    5,717    36,482  ``r13_eco1_clean.rst``
+R14        sign-off      -5.6    none  +9.7   26        0    5,901    39,779  ``r14_spare_first_layout.rst``
+R14 fixed  sign-off      +58.3   0     +9.0   17        0    5,879    39,381  ``r14_spare_first_layout.rst``
+R15        sign-off      +34.6   0     +10.0  5         0    5,937    40,030  ``r15_spare_review.rst``
+R16        release       +34.6   0     +10.0  5         0    5,937    40,030  ``r16_spare_clean.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -47,3 +51,13 @@ timing of its layout, in ``func``, as the stage prints it. The ECO routes
 only the touched nets, so it has no overflow of its own. R12 wrote the
 release 1.1 rows of ``signoff.csv``, and R13 is ``make eco1`` from a clean
 checkout.
+
+R14 to R16 are release 1.2, the release 1.1 netlist laid out anew with
+spare cells (variants ``spare`` and ``spare_eco``). Their WNS and hold are
+the last stage's own timing over both modes, and their cells and area
+include the spare cells (896 in R14, 1,116 from R15). R14 is the first
+layout and the layout after the ``bl_ready`` fix, R15 the layout after the
+plan review, which wrote the release 1.2 rows of ``signoff.csv``, and R16
+``make spare`` and ``make eco1`` from a clean checkout, which rebuilt R15's
+layout unchanged. The first R14 layout's TNS was not kept.
+
