@@ -49,10 +49,16 @@ and ended with:
   Two are pessimistic (the view reads less slack than the block, the safe
   side) by more than the 10 ps bound, and one optimistic by 0.29 ps more
   than the 4 ps bound, all in input hold at SS and TT. FF passes. In release
-  1.1 the largest residual was 9.42 ps at SS. The block's worst
-  ``cfg_wdata[21]`` hold endpoint is ``u_register_port.soft_q[220]``, and
-  the view merges all endpoints of the port into one arc. We did not trace
-  the difference further, and the miss stands in ``signoff/pending``.
+  1.1 the largest residual was 9.42 ps at SS. Timing the hand-off netlist,
+  SPEF and constraints at SS, and the trial top, showed that both read the
+  falling input, that the block's worst endpoint is
+  ``u_register_port.soft_q[220]`` with no reconvergence credit, and that
+  the view's fall hold constraint for the port (88.82 ps at 22.6 ps input
+  slew) is 14.5 ps larger than the block's own path implies. The port
+  reaches four flops through a port buffer, while ``cfg_wdata[31]``, which
+  reaches one flop directly, agrees within 2.3 ps. We did not trace the
+  difference into the view writer, and the miss stands in
+  ``signoff/pending``.
 - The failed read-back stopped the recipe before the LEF pin comparison, so
   ``make spare`` now runs that comparison as a part of its own. Run on its
   own in the same build, it passed:
@@ -66,6 +72,23 @@ and ended with:
   its views, its LEF equal to release 1.0's). Its generated tables differ
   from the committed ones only in their date lines.
 
+
+Release
+-------
+
+``signoff run --release`` ran on the R16 build from commit b015832 (which
+adds the generated tables, the picture and the ``signoff/pending`` row of
+the read-back miss), the three configurations side by side, each with its
+own output folder. All three passed, with ``release: true`` in each report:
+
+.. code-block:: text
+
+   SIGNOFF PASS dipladenia_wb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dipladenia_wb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dipladenia_wb_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``signoff/pending`` row has a key of the project's own, which the
+sign-off command does not judge.
 
 Before and after
 ----------------
