@@ -56,9 +56,13 @@ and ended with:
   the view's fall hold constraint for the port (88.82 ps at 22.6 ps input
   slew) is 14.5 ps larger than the block's own path implies. The port
   reaches four flops through a port buffer, while ``cfg_wdata[31]``, which
-  reaches one flop directly, agrees within 2.3 ps. We did not trace the
-  difference into the view writer, and the miss stands in
-  ``signoff/pending``.
+  reaches one flop directly, agrees within 2.3 ps. At ``bl_sof`` at TT the
+  block's worst is the falling input through the input buffer, an AND and
+  seven hold buffers (47.26 ps), while the view's worst is the rising one
+  (51.55 ps), so the view's falling arc reads at least 4.3 ps more than the
+  block's path. We did not trace either difference into the view writer,
+  and the miss stands in ``signoff/pending``. The check's bounds were not
+  changed.
 - The failed read-back stopped the recipe before the LEF pin comparison, so
   ``make spare`` now runs that comparison as a part of its own. Run on its
   own in the same build, it passed:
