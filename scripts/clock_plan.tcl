@@ -77,6 +77,15 @@ foreach line [split [read $sdc_file] \n] {
 close $sdc_file
 file delete $written_sdc
 
+# Without a limit in the constraints, every clock is held to the limit that
+# sign-off sets on ASAP7 clock pins at the typical corner, here at each
+# corner and mode.
+if {[dict size $slew_limits] == 0} {
+  foreach clock [all_clocks] {
+    dict set slew_limits [get_name $clock] $::env(CLOCK_PLAN_SLEW_PS)
+  }
+}
+
 # CLOCK TREES
 proc is_register {master_name} {
   return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master_name]

@@ -54,6 +54,7 @@ CLOCK_PLAN_SCHEDULE ?= flow/clock_plan.tcl
 CLOCK_PLAN_TABLE    ?= doc/clock_plan_table.rst
 CLOCK_PLAN_RESULTS  = $(foreach run,$(CLOCK_PLAN_RUNS),$(CLOCK_PLAN_DIR)/$(run).txt)
 CLOCK_PLAN_CASES    = $(wildcard tests/cases/clock_plan/*.tcl)
+CLOCK_PLAN_SLEW_PS ?= 60
 
 clock_plan_mode = $(word 1,$(subst _, ,$(notdir $(1))))
 clock_plan_corner = $(word 2,$(subst _, ,$(notdir $(1))))
@@ -68,7 +69,7 @@ $(CLOCK_PLAN_DIR)/%.txt: FORCE
 	  CLOCK_PLAN_DEF=$(OWN_DEF) \
 	  CLOCK_PLAN_SPEF=$(abspath $(OWN_RESULTS))/6_final.spef \
 	  CLOCK_PLAN_GROUPS=$(abspath $(OWN_REPORTS))/clock_groups.txt \
-	  CLOCK_PLAN_SCHEDULE=$(abspath $(CLOCK_PLAN_SCHEDULE)) \
+	  CLOCK_PLAN_SCHEDULE=$(abspath $(CLOCK_PLAN_SCHEDULE)) CLOCK_PLAN_SLEW_PS=$(CLOCK_PLAN_SLEW_PS) \
 	  CLOCK_PLAN_DAMAGE=$(if $(filter cases/%,$*),$(abspath tests/cases/clock_plan/$(notdir $(@D)).tcl)) \
 	  CLOCK_PLAN_OUT=$(abspath $@) > /dev/null
 
