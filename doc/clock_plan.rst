@@ -111,7 +111,10 @@ Achieved latency
 
 The tables below are generated from the routed layout by the clock-plan
 script (``scripts/clock_plan_table.tcl``), which writes them anew at each
-run.
+run. The constraints set no slew limit on clock paths, so the script holds
+every pin of every tree, from the clock ports to the register and macro
+clock pins, to 60 ps, the limit that sign-off sets on ASAP7 clock pins at
+the typical corner, in each mode at the slow and the fast corner.
 
 .. include:: clock_plan_table.rst
 

@@ -142,6 +142,10 @@ and Vt shares the cell mix's.
    * - clock-pin slew at TT (sign-off)
      - 28.3 ps
      - 26.8 ps
+   * - clock tree pin slew, worst of SS and FF in both modes (clock plan,
+       after R16)
+     - 57.3 ps
+     - 53.1 ps
    * - hold buffers
      - 2,928 and 1 on a new path, 4.07%
      - 3,662, 280.3 um2, 4.72%
@@ -216,8 +220,13 @@ Figures worse than release 1.1
 Not checked
 -----------
 
-- The clock-plan check measures no clock-pin slew, because the SDC sets no
-  clock-path limit. Sign-off judges it at TT only.
+- The clock-plan check of R16 measured no clock slew, because the SDC sets
+  no clock-path limit. It now holds every clock tree pin to 60 ps at each
+  corner and mode when the SDC sets none, and was run again on the R16
+  build for all three releases after R16 (``make own-checks``,
+  ``make eco1-own-checks``, ``make spare-own-checks``, all PASS). The
+  worst pin is on ``scan_clk`` in shift at SS: 57.3 ps in releases 1.0 and
+  1.1, 53.1 ps in release 1.2.
 - No trial ECO route was made with the spares.
 - A trial layout with the spare flops ``dont_touch`` (a copy of the hook
   that sets the flag, not committed) ran through the tree builder without
