@@ -226,7 +226,9 @@ Not checked
   build for all three releases after R16 (``make own-checks``,
   ``make eco1-own-checks``, ``make spare-own-checks``, all PASS). The
   worst pin is on ``scan_clk`` in shift at SS: 57.3 ps in releases 1.0 and
-  1.1, 53.1 ps in release 1.2.
+  1.1, 53.1 ps in release 1.2. The clock plan's seven failure cases, one of
+  them a default limit of 20 ps, were all caught on the release 1.2 layout
+  (``make test-own-clock-plan``).
 - No trial ECO route was made with the spares.
 - A trial layout with the spare flops ``dont_touch`` (a copy of the hook
   that sets the flag, not committed) ran through the tree builder without
