@@ -532,3 +532,37 @@ spare:
 	$(MAKE) --no-print-directory eco1-synth
 	$(MAKE) --no-print-directory spare-layout
 	$(call own_run_all,$(SPARE_PARTS),make spare)
+
+# RELEASE 1.3 METAL-ONLY REVISION
+# The second set of patches (eco/eco2/) goes on after release 1.1's, to a
+# copy of the locked sources. Its synthesis is the netlist that sign-off's
+# equivalence proves the spare-mapped layout against (flow/eco2.mk).
+ECO2_DIR      = build/eco2
+ECO2_SRC      = $(ECO2_DIR)/src
+ECO2_PATCHES  = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO2_DESIGN   = $(ECO2_DIR)/design.json
+ECO2_NETLIST ?= $(ECO2_DIR)/synth/$(DESIGN).v
+ECO2_FILES    = python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))'
+
+.PHONY: eco2-sources eco2-synth eco2-function
+
+eco2-sources: $(ECO2_DESIGN)
+
+$(ECO2_DESIGN): $(ECO2_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
+	rm -rf $(ECO2_SRC).new
+	mkdir -p $(ECO2_SRC).new $(ECO2_SRC)
+	cp -r rtl tb model models design.json $(ECO2_SRC).new/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC).new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(ECO2_SRC).new/ $(ECO2_SRC)/
+	rm -rf $(ECO2_SRC).new
+	python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $@.partial
+	mv $@.partial $@
+
+eco2-synth: $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_FILES="$$($(ECO2_FILES))"
+
+# The function checks of the revision's configuration, which CI runs.
+eco2-function: $(ECO2_DESIGN)
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function

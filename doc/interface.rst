@@ -419,7 +419,9 @@ acknowledged as usual.
      - at once
    * - 0x07C
      - ID
-     - [31:0] 0x5742_0100
+     - [31:16] block code 0x5742, [15:8] release 0x01, [7:0] revision:
+       0x03 in release 1.3, so the register reads 0x5742_0103. Releases
+       1.0, 1.1 and 1.2 read 0x5742_0100, as built.
      - 
      - RO
      -
@@ -491,13 +493,22 @@ logic behind it is in reset.
        the reset cut one or more writeback frames (see Frames cut by a core
        reset). The panel side sends the beat it holds, then discards the
        FIFO. Frames after the reset use the reset settings until software
-       writes UPDATE again; a transfer already pending is taken again.
+       writes UPDATE again; a transfer already pending is taken again. In
+       release 1.3 the core side captures no transfer while the clear is
+       under way (see Frames cut by a core reset), so frames whose first
+       beat comes during the clear keep the reset settings.
    * - ``rst_fab_n``
      - AXI outputs idle (``axi_awvalid``, ``axi_wvalid``, ``axi_bready``
        low), outstanding bursts are abandoned with the NoC. The write side
        stops the writeback of the frame in progress (FRAME_DROPPED) and
        empties the write buffer. Writeback starts again with the next frame
-       after the handshake; a frame starting before then is dropped.
+       after the handshake; a frame starting before then is dropped. In
+       release 1.3 an UPDATE is not captured while this clear is under way:
+       a transfer that reaches the core side then is taken by the first
+       frame start after the clear, and a set that the core side had
+       captured but not yet acknowledged is captured again after the clear,
+       so that it may be applied both to a frame during the clear and to
+       the first frame after it (with the same values).
    * - ``rst_pix_n``
      - ``pn_valid`` low, the panel FIFO is emptied. With the panel live,
        ``bl_ready`` is low until the handshake completes. Writeback goes on.
@@ -545,17 +556,29 @@ A first beat whose handshake falls on the ``clk_core`` edge at which the
 asynchronous reset arrives may or may not open a frame. Either way the
 frame raises at most one event.
 
-Three cases can lose a flag:
+The clear that follows a core reset lasts until the AXI side has finished
+the bursts it issues (their last B response), and then for the clear
+handshake: it ends at most 40 ns after the later of that response and the
+end of the reset, at the nominal clock periods. While it is under way, the
+core side captures no settings transfer (release 1.3). A frame whose first
+beat comes during the clear therefore has the reset settings, writeback
+and panel off, and is neither written back nor raises an event; a transfer
+pending across the reset, or written during the clear, is taken by the
+first frame start after the clear. A second core reset during the clear so
+finds no writeback frame opened since the first, and raises nothing more.
+
+Two cases can lose a flag:
 
 - A FRAME_DROPPED or GEOMETRY_ERROR that ``clk_core`` raised for a frame's
   own reason less than 70 ns before ``rst_core_n`` is asserted, because the
   core reset clears the event transfer before the register side has taken
   it.
-- A frame that is admitted while the clear of an earlier core reset is still
-  under way (the AXI side still finishing its bursts), and that a second
-  core reset cuts before that clear ends. Such a frame needs an UPDATE that
-  was pending across the first reset and turns writeback on.
 - The cases with ``rst_fab_n`` in the table below.
+
+In releases 1.1 and 1.2 a third case lost a flag: a frame admitted while
+the clear of an earlier core reset was still under way, with an UPDATE that
+was pending across the first reset and turned writeback on, and cut by a
+second core reset before that clear ended, raised nothing.
 
 .. list-table::
    :header-rows: 1
