@@ -365,6 +365,9 @@ ECO1_HANDOFF  = build/handoff_eco1
 # Spare-cell check of the release 1.2 layout.
 -include scripts/spare_check.mk
 
+# Next-state cones of the release 1.3 spare map.
+-include scripts/eco_cones.mk
+
 .PHONY: eco1 eco1-sources eco1-synth eco1-signoff-check eco1-own-checks eco1-integration-tables eco1-handoff \
         eco1-handoff-check eco1-lef-check eco1-function eco1-image
 

@@ -17,6 +17,7 @@ parser.add_argument("--vectors", type=int, default=1024)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--expect-changed", help="file of the sinks that must differ without the edits")
 parser.add_argument("--report", help="file for the list of differing sinks")
+parser.add_argument("--min-sinks", type=int, default=1000, help="common sinks below which the names did not match")
 arguments = parser.parse_args()
 
 
@@ -240,7 +241,7 @@ def compare(edits):
     target = Netlist(arguments.target)
     common = sorted(set(start.sinks) & set(target.sinks))
     only_target = sorted(set(target.sinks) - set(start.sinks))
-    if len(common) < 1000:
+    if len(common) < arguments.min_sinks:
         fail(f"only {len(common)} common sinks: the netlists do not match by register name")
     differing = []
     for sink in common:

@@ -59,3 +59,38 @@ test-spare-check:
 	  done || exit 1; \
 	  echo "caught $$case: $$(grep -m1 -F 'spare check: FAIL' $$dir/run.log)"; \
 	done
+
+# USED SPARES
+# The same check with a list of the spares that a metal-only change connects.
+# The fixture connects two spares of the two-group layout, and each case
+# damages the layout or the list.
+SPARE_USED_DIR       = tests/cases/spare_check_used
+SPARE_USED_CASES     = $(wildcard $(SPARE_USED_DIR)/*.sed)
+SPARE_USED_OUT       = build/spare_check_used_cases
+
+.PHONY: test-spare-check-used
+
+test-spare-check-used:
+	@test -n "$(SPARE_USED_CASES)"
+	@rm -rf $(SPARE_USED_OUT)/fixture
+	@mkdir -p $(SPARE_USED_OUT)/fixture
+	@$(SPARE_CASE_RUN) --def $(SPARE_USED_DIR)/design.def --sites $(SPARE_USED_DIR)/sites.txt --used $(SPARE_USED_DIR)/used.txt \
+	  --out $(SPARE_USED_OUT)/fixture/spare_check.txt > $(SPARE_USED_OUT)/fixture/run.log 2>&1 \
+	  || { cat $(SPARE_USED_OUT)/fixture/run.log; echo "NOT PASSED: the undamaged fixture"; exit 1; }
+	@for case in $(SPARE_USED_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(SPARE_USED_OUT)/$$name; \
+	  damaged=$$(sed -n 's/^# Damages: //p' $$case); \
+	  test "$$damaged" = design.def -o "$$damaged" = used.txt || { echo "NO DAMAGE: $$case"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(SPARE_USED_DIR)/design.def $(SPARE_USED_DIR)/used.txt $$dir/; \
+	  sed -f $$case $(SPARE_USED_DIR)/$$damaged > $$dir/$$damaged; \
+	  if cmp -s $$dir/$$damaged $(SPARE_USED_DIR)/$$damaged; then echo "NO DAMAGE: $$case left $$damaged as it was"; exit 1; fi; \
+	  if $(SPARE_CASE_RUN) --def $$dir/design.def --sites $(SPARE_USED_DIR)/sites.txt --used $$dir/used.txt \
+	      --out $$dir/spare_check.txt > $$dir/run.log 2>&1; then \
+	    echo "NOT CAUGHT: $$case passed"; exit 1; \
+	  fi; \
+	  sed -n 's/^# Expected: //p' $$case | while read -r expected; do \
+	    grep -qF -- "$$expected" $$dir/run.log || { echo "NOT CAUGHT: $$case ($$expected)"; exit 1; }; \
+	  done || exit 1; \
+	  echo "caught $$case: $$(grep -m1 -F 'spare check: FAIL' $$dir/run.log)"; \
+	done

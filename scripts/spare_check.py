@@ -276,6 +276,20 @@ def read_sites(path):
     return cells
 
 
+def read_used(path):
+    names = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 1 or words[0] in names:
+            raise Unreadable(f"{path} line {number}: cannot read '{line.strip()}'")
+        names.append(words[0])
+    if not names:
+        raise Unreadable(f"{path} lists no spare cells")
+    return names
+
+
 def centre(cell, master, units):
     width, height = master["size"]
     if cell["orient"] in ("E", "W", "FE", "FW"):
@@ -312,6 +326,7 @@ def main():
     parser.add_argument("--clock-groups", help="clock_groups.txt, for the scheduled groups of clock pins")
     parser.add_argument("--chains", help="scan_chains.txt, for the clock of each chain")
     parser.add_argument("--chain-flops", help="scan_chain_flops.txt, for the flops of each clock")
+    parser.add_argument("--used", help="spares that a metal-only change connects, one name a line")
     arguments = parser.parse_args()
     bound = arguments.max_distance
 
@@ -330,6 +345,7 @@ def main():
         planned_regions = read_mix(arguments.regions)
         masters = read_lef(arguments.lef)
         record = read_sites(arguments.sites)
+        used = read_used(arguments.used) if arguments.used else []
         units, components, nets = read_def(arguments.def_file)
     except Unreadable as error:
         fault(str(error))
@@ -366,6 +382,10 @@ def main():
     for region in sorted(set(planned_regions) | set(found_regions)):
         if found_regions.get(region, 0) != planned_regions.get(region, 0):
             fault(f"region {region} has {found_regions.get(region, 0)} groups, the plan {planned_regions.get(region, 0)}")
+
+    used = set(used)
+    for name in sorted(used - set(spares)):
+        fault(f"{name} is listed as used but is not a recorded spare cell")
 
     # SPARE CELLS IN THE LAYOUT
     status = {}
@@ -429,10 +449,39 @@ def main():
             for pin in outputs:
                 ties.setdefault(cell["group"], set()).add((name, pin))
 
+    # USED SPARES
+    # Each input of a used spare is driven by one cell outside the spares, and
+    # its output drives at least one input.
+    for name in sorted(used & set(present)):
+        cell = spares[name]
+        group = cell["group"]
+        if any(owner == name for owner, _ in ties.get(group, ())):
+            fault(f"{name} ({group}) is listed as used, but tie cells are not used by a change")
+            continue
+        for pin, data in sorted(masters[present[name]["master"]]["pins"].items()):
+            if data["use"] not in ("SIGNAL", "CLOCK"):
+                continue
+            label = f"{name}/{pin} ({group}, used)"
+            net = pin_net.get((name, pin))
+            if net is None:
+                fault(f"{label} is on no net")
+                continue
+            drivers = [(owner, other) for owner, other in nets[net] if direction(owner, other) in ("OUTPUT", "INOUT")]
+            loads = [(owner, other) for owner, other in nets[net]
+                     if (owner, other) != (name, pin) and direction(owner, other) in ("INPUT", "PORT")]
+            if data["direction"] == "INPUT":
+                if len(drivers) != 1 or drivers[0][0] in spares and drivers[0][0] not in used:
+                    driven = ", ".join(text(*pin) for pin in drivers) or "nothing"
+                    fault(f"{label} is on net {net}, driven by {driven}, not by one cell of the design")
+            elif not loads:
+                fault(f"{label} is on net {net}, which drives no input")
+
     tied = {}
     for name, placed in present.items():
         cell = spares[name]
         group = cell["group"]
+        if name in used:
+            continue
         is_tie = any(owner == name for owner, _ in ties.get(group, ()))
         for pin, data in sorted(masters[placed["master"]]["pins"].items()):
             if data["use"] not in ("SIGNAL", "CLOCK"):
@@ -530,6 +579,21 @@ def main():
             fault(f"{name} ({components[name]['master']}) is {distance:.3f} um from the nearest {kind} ({spare}), "
                   f"over {bound:g} um{count}")
 
+    # RESERVE LEFT
+    # For information: the distance to the nearest spare of each type that no
+    # change has used yet.
+    left = {}
+    if used:
+        for kind in mix:
+            located = [(*centre(placed, masters[placed["master"]], units), name) for name, placed in present.items()
+                       if spares[name]["type"] == kind and name not in used and placed["status"] == "FIXED"]
+            if not located or not cells:
+                left[kind] = (len(located), None, "-", "-")
+                continue
+            distance, name, spare = max((distance, name, spare)
+                                        for name, _, _, (distance, spare) in nearest_spares(cells, located))
+            left[kind] = (len(located), distance, name, spare)
+
     # CLOCK DOMAINS
     # For information: how far each group stands from the flops of each clock,
     # whose leaf nets a spare flop's clock pin would join.
@@ -611,6 +675,13 @@ def main():
         rows.append([name, group["region"]] + [group["counts"].get(kind, 0) for kind in kinds]
                     + [len(group["cells"])])
     table(lines, ["Group", "Region"] + kinds + ["Total"], rows)
+    if used:
+        lines += ["Used spares", "-----------", ""]
+        table(lines, ["Spare", "Group", "Type", "Pins and nets"],
+              [[name, spares[name]["group"], spares[name]["type"],
+                " ".join(f"{pin}={pin_net.get((name, pin), '-')}" for pin in sorted(masters[present[name]["master"]]["pins"])
+                         if masters[present[name]["master"]]["pins"][pin]["use"] in ("SIGNAL", "CLOCK"))]
+               for name in sorted(used & set(present))])
     lines += ["Distance to the nearest spare", "-----------------------------", ""]
     rows = []
     for kind in mix:
@@ -620,6 +691,15 @@ def main():
         else:
             rows.append([kind, 0, "-", "-", "-", "-"])
     table(lines, ["Type", "Spares", "Worst (um)", "Standard cell", "Centre (um)", "Nearest spare"], rows)
+    if left:
+        lines += ["Reserve left", "------------", "",
+                  f"The unused spares of each type, and the farthest standard cell from them. The bound of "
+                  f"{bound:g} um holds the placed reserve above, used spares included.", ""]
+        rows = []
+        for kind, (count, distance, name, spare) in left.items():
+            note = "-" if distance is None else ("over the bound" if distance > bound + EXACT else "within the bound")
+            rows.append([kind, count, "-" if distance is None else f"{distance:.3f}", name, spare, note])
+        table(lines, ["Type", "Unused", "Worst (um)", "Standard cell", "Nearest unused spare", "Note"], rows)
     if domain_rows:
         lines += ["Clock domains", "-------------", ""]
         table(lines, domain_header, domain_rows)
@@ -632,7 +712,8 @@ def main():
         code = 1
     else:
         kind = max(worst, key=lambda kind: worst[kind][1])
-        verdict = (f"spare check: PASS {len(groups)} groups, {len(spares)} spare cells in place, "
+        verdict = (f"spare check: PASS {len(groups)} groups, {len(spares)} spare cells in place"
+                   f"{f' ({len(used)} used as listed)' if used else ''}, "
                    f"{len(cells)} standard cells within {bound:g} um of every type (worst {worst[kind][1]:.3f} um, {kind})")
         code = 0
     lines.append(verdict)

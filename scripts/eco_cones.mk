@@ -1,0 +1,61 @@
+# NEXT-STATE CONES
+# The spare map of release 1.3 is held against the synthesis of the release
+# 1.3 RTL: without the map exactly the registers that the change plan names
+# differ from release 1.2's layout, and with it none do.
+ECO_CONES_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_CONES_LIBS     = $(foreach vt,LVT SLVT,\
+  $(ECO_CONES_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ECO_CONES_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_CONES_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_CONES_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_CONES_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(ECO_CONES_LIB_DIR)/$(macro).lib)
+ECO_CONES_START   ?= $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/spare_eco/6_final.v
+ECO_CONES_TARGET  ?= $(ECO2_NETLIST)
+ECO_CONES_MAP     ?= eco/eco2/spare_map.txt
+ECO_CONES_CHANGED ?= eco/eco2/changed_cones.txt
+ECO_CONES_OUT     ?= build/eco2/cones.txt
+ECO_CONES_VECTORS ?= 16384
+ECO_CONES_RUN      = python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_CONES_LIBS)) \
+  --hold scan_en=0 --hold scan_mode=0
+
+.PHONY: eco2-cones test-eco-cones
+
+eco2-cones:
+	@mkdir -p $(dir $(ECO_CONES_OUT))
+	$(ECO_CONES_RUN) --start $(ECO_CONES_START) --target $(ECO_CONES_TARGET) --edits $(ECO_CONES_MAP) \
+	  --expect-changed $(ECO_CONES_CHANGED) --vectors $(ECO_CONES_VECTORS) > $(ECO_CONES_OUT) 2>&1; \
+	  status=$$?; grep -v '^  differs' $(ECO_CONES_OUT); exit $$status
+
+# FAILURE CASES
+# Each case damages the map, or the list of changed cones, of the small pair
+# in tests/cases/eco_cones and must make the comparison fail with every
+# 'Expected:' line that it gives. The pair itself must pass first.
+ECO_CONES_CASE_DIR = tests/cases/eco_cones
+ECO_CONES_CASES    = $(wildcard $(ECO_CONES_CASE_DIR)/*.sed)
+ECO_CONES_CASE_OUT = build/eco_cones_cases
+ECO_CONES_CASE_RUN = $(ECO_CONES_RUN) --min-sinks 1 --vectors 64
+
+test-eco-cones:
+	@test -n "$(ECO_CONES_CASES)"
+	@mkdir -p $(ECO_CONES_CASE_OUT)
+	@$(ECO_CONES_CASE_RUN) --start $(ECO_CONES_CASE_DIR)/start.v --target $(ECO_CONES_CASE_DIR)/target.v \
+	  --edits $(ECO_CONES_CASE_DIR)/map.txt --expect-changed $(ECO_CONES_CASE_DIR)/changed.txt \
+	  > $(ECO_CONES_CASE_OUT)/pair.log 2>&1 || { cat $(ECO_CONES_CASE_OUT)/pair.log; echo "NOT PASSED: the undamaged pair"; exit 1; }
+	@for case in $(ECO_CONES_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(ECO_CONES_CASE_OUT)/$$name; \
+	  damaged=$$(sed -n 's/^# Damages: //p' $$case); \
+	  test "$$damaged" = map.txt -o "$$damaged" = changed.txt || { echo "NO DAMAGE: $$case"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(ECO_CONES_CASE_DIR)/map.txt $(ECO_CONES_CASE_DIR)/changed.txt $$dir/; \
+	  sed -f $$case $(ECO_CONES_CASE_DIR)/$$damaged > $$dir/$$damaged; \
+	  if cmp -s $$dir/$$damaged $(ECO_CONES_CASE_DIR)/$$damaged; then echo "NO DAMAGE: $$case left $$damaged as it was"; exit 1; fi; \
+	  if $(ECO_CONES_CASE_RUN) --start $(ECO_CONES_CASE_DIR)/start.v --target $(ECO_CONES_CASE_DIR)/target.v \
+	      --edits $$dir/map.txt --expect-changed $$dir/changed.txt > $$dir/run.log 2>&1; then \
+	    echo "NOT CAUGHT: $$case passed"; exit 1; \
+	  fi; \
+	  sed -n 's/^# Expected: //p' $$case | while read -r expected; do \
+	    grep -qF -- "$$expected" $$dir/run.log || { echo "NOT CAUGHT: $$case ($$expected)"; exit 1; }; \
+	  done || exit 1; \
+	  echo "caught $$case: $$(grep -m1 -F 'eco cones: FAIL' $$dir/run.log)"; \
+	done
