@@ -59,3 +59,34 @@ test-eco-cones:
 	  done || exit 1; \
 	  echo "caught $$case: $$(grep -m1 -F 'eco cones: FAIL' $$dir/run.log)"; \
 	done
+
+# PRE-ROUTE TIMING
+# Each new path of the spare map at SS and FF in both modes, with wires
+# estimated from the placement, beside the path through the cell it replaces
+# in release 1.2 under the same estimate (flow/eco2_timing.tcl).
+ECO2_PLAN_DIR      = build/eco2/plan_timing
+ECO2_PLAN_DEF     ?= $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/spare_eco/6_final.def
+ECO2_PLAN_NEW      = spare14_nor2x1_1/A spare14_nor2x1_1/B spare53_nand2x1_1/A spare53_nand2x1_1/B \
+  spare53_nand2x1_2/A spare53_nand2x1_2/B
+ECO2_PLAN_OLD      = _40891_/A _42357_/A _42373_/A
+ECO2_PLAN_ENDS     = u_settings_cdc.captured_q*/D u_settings_cdc.pending_q*/D u_settings_cdc.ack_q*/D \
+  u_settings_cdc.pending_settings*/D u_register_port.rdata_q?0??_DFFE*/D u_register_port.rdata_q?1??_DFFE*/D
+ECO2_PLAN_RUNS     = $(foreach side,new old,$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(ECO2_PLAN_DIR)/$(side)_$(mode)_$(corner).tsv)))
+
+.PHONY: eco2-plan-timing
+eco2-plan-timing: $(SHIFT_SDC)
+	@mkdir -p $(ECO2_PLAN_DIR)
+	@$(MAKE) --no-print-directory -j4 $(ECO2_PLAN_RUNS)
+	@for run in $(ECO2_PLAN_RUNS); do echo "# $$(basename $$run .tsv)"; cat $$run; done
+
+$(ECO2_PLAN_DIR)/%.tsv: FORCE
+	@rm -f $@
+	$(MAKE) $(FLOW_ARGS) FLOW_VARIANT=spare_eco NUM_CORES=1 LOG_DIR=$(abspath $(ECO2_PLAN_DIR)) run \
+	  OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath flow/eco2_timing.tcl) RUN_LOG_NAME_STEM=$* \
+	  ECO2_CORNER=$(word 3,$(subst _, ,$*)) ECO2_DEF=$(ECO2_PLAN_DEF) ECO2_MAP=$(abspath eco/eco2/spare_map.txt) \
+	  ECO2_APPLY=$(if $(filter new,$(word 1,$(subst _, ,$*))),1,0) \
+	  ECO2_THROUGH="$(if $(filter shift,$(word 2,$(subst _, ,$*))),,$(if $(filter new,$(word 1,$(subst _, ,$*))),$(ECO2_PLAN_NEW),$(ECO2_PLAN_OLD)))" \
+	  ECO2_TO='$(ECO2_PLAN_ENDS)' \
+	  ECO2_SDC=$(abspath $(if $(filter shift,$(word 2,$(subst _, ,$*))),$(SHIFT_SDC),$(FLOW_SDC))) \
+	  ECO2_OUT=$(abspath $@) > /dev/null
