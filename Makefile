@@ -305,7 +305,8 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function spare-function test-eco-netlist test-spare-check test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
+ci: ci-unit ci-function eco1-function spare-function eco2-function test-eco-netlist test-spare-check test-spare-check-used \
+  test-eco-cones test-def-splice test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh
@@ -361,6 +362,9 @@ ECO1_HANDOFF  = build/handoff_eco1
 
 # Release 1.2 layout: the release 1.1 netlist laid out anew with spare cells.
 -include flow/spare.mk
+
+# Release 1.3 layout: the spare map routed on the release 1.2 database.
+-include flow/eco2.mk
 
 # Spare-cell check of the release 1.2 layout.
 -include scripts/spare_check.mk

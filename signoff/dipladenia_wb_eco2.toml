@@ -20,8 +20,8 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/dipladenia_wb/spare_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "Release 1.3 is a metal-only revision of release 1.2: no cell is added, removed, moved or resized, and the clock tree keeps its cells, places and sinks, since the change uses no spare flop. The change plan routes the changed nets on M1 to M4 only, so M5 to M9 and the vias above M4 keep release 1.2's shapes."
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "Release 1.3 is a metal-only revision of release 1.2: no cell is added, removed, moved or resized, and the clock tree keeps its cells, places and sinks, since the change uses no spare flop. The change plan routes the changed nets on M1 to M4 and keeps the M5 trunks of the two nets that gain a load, so M5 to M9 and the vias from M4 up keep release 1.2's shapes."
 
 [[goal]]
 figure = "cells_added"
@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 99
+max = 13
 
 # MODES
 [[mode]]
