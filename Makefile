@@ -252,7 +252,8 @@ IMAGE_VIEWER ?= klayout
 IMAGE_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 layout_image = @mkdir -p $(LOGS) $(dir $(2)); \
   QT_QPA_PLATFORM=offscreen $(IMAGE_VIEWER) -zz -rd def_file=$(1) -rd png_file=$(2) -rd title="$(3)" \
-    -rd lefs="$(IMAGE_LEFS)" -r $(abspath flow/layout_image.py) > $(LOGS)/$(4).log 2>&1; \
+    -rd lefs="$(IMAGE_LEFS)" $(if $(5),-rd mark_cells=$(5)) $(if $(6),-rd mark_nets=$(6)) \
+    -r $(abspath flow/layout_image.py) > $(LOGS)/$(4).log 2>&1; \
   status=$$?; cat $(LOGS)/$(4).log; exit $$status
 
 place-image:
@@ -573,3 +574,63 @@ eco2-synth: $(ECO2_DESIGN)
 # The function checks of the revision's configuration, which CI runs.
 eco2-function: $(ECO2_DESIGN)
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
+
+# Release 1.3 parts: the revision's sign-off configuration, the own checks of
+# release 1.2 on the revision's layout with the spare check holding the used
+# spares, the cone comparison of the spare map, the tables, the hand-off
+# views and their read-back, the LEF comparison and the picture.
+ECO2_HANDOFF  = build/handoff_eco2
+ECO2_OWN_DIR  = build/own_eco2
+ECO2_OWN_ARGS = OWN_VARIANT=$(ECO2_VARIANT) OWN_DIR=$(ECO2_OWN_DIR) OWN_REPORTS=$(SPARE_REPORTS) \
+  OWN_LOGS="$(SPARE_LOGS) $(SPARE_ECO_LOGS) $(ECO2_LOGS)" SCAN_SHIFT_CHAINS=$(SPARE_REPORTS)/scan_chains.txt \
+  CLOCK_PLAN_TABLE=doc/clock_plan_table_eco2.rst
+
+.PHONY: eco2 eco2-signoff-check eco2-own-checks eco2-own-block eco2-spare-check eco2-integration-tables \
+        eco2-handoff eco2-handoff-check eco2-lef-check eco2-image
+
+eco2-signoff-check:
+	signoff run signoff/$(DESIGN)_eco2.toml -v
+
+eco2-own-checks: $(ECO2_DESIGN)
+	$(call own_run_all,eco2-own-block eco2-spare-check eco2-cones,eco2 own checks)
+
+eco2-own-block:
+	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_ARGS) OWN_RTL="$$($(ECO2_FILES))"
+
+eco2-spare-check:
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(ECO2_RESULTS)/6_final.def \
+	  SPARE_CHECK_USED=eco/eco2/spare_used.txt SPARE_CHECK_OUT=$(ECO2_OWN_DIR)/spare_check.txt
+
+eco2-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(ECO2_OWN_ARGS) INTEGRATION_REPORTS=$(SPARE_REPORTS) \
+	  INTEGRATION_TABLES=doc/integration_tables_eco2.rst
+
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(ECO2_HANDOFF)
+
+eco2-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(ECO2_HANDOFF) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco2/report.json
+
+eco2-lef-check:
+	python3 scripts/lef_compare.py --reference $(HANDOFF_DIR)/$(DESIGN).lef --revision $(ECO2_HANDOFF)/$(DESIGN).lef
+
+# The README's picture of release 1.3 (doc/layout_eco2.png), with the used
+# spares and the rerouted nets drawn over the floorplan.
+eco2-image:
+	$(call layout_image,$(ECO2_RESULTS)/6_final.def,$(abspath doc/layout_eco2.png),release 1.3 layout,7_5_eco2_image,$(abspath eco/eco2/spare_used.txt),$(ECO2_NETS))
+
+# The revision from a clean checkout: the release 1.0 database and views,
+# the release 1.1 sources and the release 1.2 layout, the release 1.3 sources,
+# their synthesis and the metal-only stage, then every part whatever the
+# others give.
+ECO2_PARTS = eco2-signoff-check eco2-own-checks eco2-integration-tables eco2-handoff eco2-handoff-check \
+  eco2-lef-check eco2-image
+eco2:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory spare-layout
+	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory eco2-layout
+	$(call own_run_all,$(ECO2_PARTS),make eco2)

@@ -13,6 +13,28 @@ title = globals().get("title", "layout")
 if not def_path or not png_path or not lef_paths:
     raise RuntimeError("layout image: give -rd def_file=, -rd png_file= and -rd lefs=")
 
+# A metal-only revision marks the spares it uses and the nets it reroutes.
+def read_names(path):
+    names = []
+    if path:
+        with open(path) as listing:
+            for line in listing:
+                words = line.split("#")[0].split()
+                if words and words[1:] != ["removed"]:
+                    names.append(words[0])
+        if not names:
+            raise RuntimeError("layout image: %s names nothing to mark" % path)
+    return names
+
+cells_path = globals().get("mark_cells")
+nets_path = globals().get("mark_nets")
+mark_cells = read_names(cells_path)
+mark_nets = set(read_names(nets_path))
+removed_nets = 0
+if nets_path:
+    with open(nets_path) as listing:
+        removed_nets = sum(line.split("#")[0].split()[1:] == ["removed"] for line in listing)
+
 # LIBRARY
 masters = {}
 for lef_path in lef_paths:
@@ -49,6 +71,8 @@ section = None
 statement = ""
 members = None
 collecting = False
+routing = False
+marked_routes = []  # DEF text of each marked net
 with open(def_path) as design:
     for line in design:
         stripped = line.strip()
@@ -66,12 +90,18 @@ with open(def_path) as design:
             section = None
             continue
 
-        # Net connections come before the first '+', and the routing after it is skipped.
+        # Net connections come before the first '+', and the routing after it is skipped
+        # but for the marked nets.
         if section == "NETS":
             if stripped.startswith("- "):
                 members = []
                 nets.append(members)
                 collecting = True
+                routing = stripped.split()[1].replace("\\", "") in mark_nets
+                if routing:
+                    marked_routes.append([])
+            if routing:
+                marked_routes[-1].append(stripped)
             elif not stripped.startswith("("):
                 collecting = False
             if collecting:
@@ -100,6 +130,23 @@ with open(def_path) as design:
 
 if die is None or not components:
     raise RuntimeError("layout image: no die area or no placed components in " + def_path)
+if len(marked_routes) != len(mark_nets):
+    raise RuntimeError("layout image: %d of the %d nets to mark are in %s" % (len(marked_routes), len(mark_nets), def_path))
+missing = [name for name in mark_cells if name not in components]
+if missing:
+    raise RuntimeError("layout image: no component %s in %s" % (missing[0], def_path))
+
+# Wire segments of the marked nets: each point after the first may repeat a
+# coordinate of the one before it as '*'.
+marked_segments = []
+for lines in marked_routes:
+    text = " ".join(lines)
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+        points = []
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", piece):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        marked_segments.extend(zip(points, points[1:]))
 unknown = sorted({master for master, *_ in components.values() if master not in masters})
 if unknown:
     raise RuntimeError("layout image: no LEF for " + " ".join(unknown[:5]))
@@ -276,6 +323,19 @@ def label(string, height, x, y, rotate=False, align="centre", background="#fffff
 for name, group in group_of.items():
     cell_shapes[group].insert(footprint(*components[name]))
 
+# Marks
+# Rerouted wires are drawn 1 um wide, and each used spare gets a ring, so
+# that both show at the picture's scale.
+if mark_cells or marked_segments:
+    wire_shapes = new_layer("rerouted nets", "#ff0000")
+    ring_shapes = new_layer("used spares", "#0000ff", hollow=True, width=3)
+    for (x0, y0), (x1, y1) in marked_segments:
+        wire_shapes.insert(pya.Box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(int(0.5 * um), int(0.5 * um)))
+    for name in mark_cells:
+        box = footprint(*components[name])
+        used_shapes = ring_shapes
+        used_shapes.insert(box.enlarged(int(2.5 * um), int(2.5 * um)))
+
 # Macros
 # A macro is named by its path down to the last indexed level, on one line
 # or broken at the dots, whichever gives the larger text.
@@ -356,6 +416,9 @@ area = pya.Box(die[0] - margin("west"), die[1] - margin("south"), die[2] + margi
 # Legend
 macro_masters = collections.Counter(placement[0] for placement in macros.values())
 entries = [(cell_shapes[group], "%s %d" % (group, counts[group])) for group in groups]
+if mark_cells or marked_segments:
+    entries.append((ring_shapes, "used spare %d" % len(mark_cells)))
+    entries.append((wire_shapes, "rerouted net %d (and %d removed)" % (len(mark_nets), removed_nets)))
 entries.append((macro_shapes, "macro"))
 entries.append((signal_pins, "signal port"))
 entries.append((clock_pins, "clock or reset port"))
@@ -382,7 +445,8 @@ written = datetime.datetime.fromtimestamp(os.path.getmtime(def_path)).strftime("
 run = "/".join(os.path.abspath(def_path).split(os.sep)[-2:])
 paragraphs = [
     "%s of %s (%s, written %s)." % (title.capitalize(), design_name, run, written),
-    "Routing is not drawn. Cell counts leave out fill, decap and taps.",
+    ("Routing is drawn only for the rerouted nets, 1 um wide." if marked_segments else "Routing is not drawn.")
+    + " Cell counts leave out fill, decap and taps.",
     "Unnamed synthesized logic takes the unit of the cells it connects to.",
 ]
 caption_height = 3.0 * um

@@ -11,6 +11,7 @@ SPARE_CHECK_LEFS         ?= $(wildcard $(SPARE_CHECK_LEF_DIR)/asap7sc7p5t_28_*_1
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(SPARE_CHECK_LEF_DIR)/$(macro).lef)
 SPARE_CHECK_OUT          ?= build/own_spare/spare_check.txt
 SPARE_CHECK_SCAN         ?= $(dir $(SPARE_CHECK_SITES))
+SPARE_CHECK_USED         ?=
 
 .PHONY: spare-check test-spare-check
 
@@ -18,7 +19,8 @@ spare-check:
 	python3 scripts/spare_check.py --def $(SPARE_CHECK_DEF) --sites $(SPARE_CHECK_SITES) --mix "$(SPARE_CHECK_MIX)" \
 	  $(addprefix --lef ,$(SPARE_CHECK_LEFS)) --max-distance $(SPARE_CHECK_MAX_DISTANCE) --out $(SPARE_CHECK_OUT) \
 	  --regions "$(SPARE_CHECK_REGIONS)" --clock-groups $(SPARE_CHECK_SCAN)clock_groups.txt \
-	  --chains $(SPARE_CHECK_SCAN)scan_chains.txt --chain-flops $(SPARE_CHECK_SCAN)scan_chain_flops.txt
+	  --chains $(SPARE_CHECK_SCAN)scan_chains.txt --chain-flops $(SPARE_CHECK_SCAN)scan_chain_flops.txt \
+	  $(if $(SPARE_CHECK_USED),--used $(SPARE_CHECK_USED))
 
 # FAILURE CASES
 # Each case damages the two-group layout in tests/cases/spare_check ('# Damages:'
