@@ -6,6 +6,12 @@ OPENROAD_EXE ?= $(shell command -v laypnr)
 # (about 120 ps of skew without it, 30 to 40 ps with it).
 export CTS_TOOL_ARGS ?= -max_skew 40
 
+# laypnr's timer takes two inputs of one gate on the same net as switching
+# together, and OpenSTA, which sign-off times with, does not. The hand-off
+# views are written with that credit off (set_joint_inputs), or an input arc
+# comes out up to 16 ps above sign-off's path.
+export HANDOFF_TOOL_TCL ?= set_joint_inputs 0
+
 # SYNTHESIS
 DESIGN_TOP ?= dipladenia_wb
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
