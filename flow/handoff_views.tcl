@@ -13,6 +13,15 @@ read_spef ${stem}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+# The router's own timing settings come from HANDOFF_TOOL_TCL, so that the
+# arcs repeat sign-off's timing. With its defaults it took two inputs of one
+# gate on the same net as switching together, and the hold arc of
+# cfg_wdata[21] came out 16 ps above sign-off's path (release 1.2, SS).
+if {![info exists ::env(HANDOFF_TOOL_TCL)]} {
+  error "handoff views: HANDOFF_TOOL_TCL is not set (tools/tools.mk)"
+}
+eval $::env(HANDOFF_TOOL_TCL)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${stem}_$corner.lib.raw
 
 # The writer leaves the SDC's derates out of the clock-to-output arcs, while
