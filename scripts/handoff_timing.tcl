@@ -142,8 +142,10 @@ port_slacks
 # TRIAL TOP CONSTRAINTS
 # The top sees the block's clock pins ideal, so a budget that counts from the
 # mean clock arrival moves by the block's mean insertion, later for inputs and
-# earlier for outputs. Derates and exceptions are left out, because the
-# timing view holds the block's own.
+# earlier for outputs. Cell derates and exceptions are left out, because the
+# timing view holds the block's own. The net derates stay: the timer counts a
+# port's driving cell into the port's net, which the block's session derates,
+# and without them the top read bl_sof's hold 1.3 ps later than the block.
 if {$session eq "block" && [info exists ::env(HANDOFF_TOP_SDC)] && $::env(HANDOFF_TOP_SDC) ne ""} {
   set mean {}
   foreach clock [all_clocks] {
@@ -160,6 +162,8 @@ if {$session eq "block" && [info exists ::env(HANDOFF_TOP_SDC)] && $::env(HANDOF
   foreach line $lines {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_driving_cell|set_load) } $line]} {
       puts $top $line
+    } elseif {[regexp {^set_timing_derate -(early|late) ([0-9.]+)( -net_delay)?$} $line -> side factor]} {
+      puts $top "set_timing_derate -$side $factor -net_delay"
     } elseif {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*)$} $line -> command delay rest]} {
       set referenced [regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $rest {} rest]
       if {![regexp {get_clocks \{([^\}]*)\}.* -(min|max) .*get_ports \{([^\}]*)\}} $rest -> clock side port]} {
