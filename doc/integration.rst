@@ -42,7 +42,14 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 1.2 is the current release and is handed over from its own
+Release 1.3 is the current release. It is a metal-only revision of release
+1.2 and is handed over from its own layout: ``make eco2-handoff`` writes the
+views into ``build/handoff_eco2``, ``make eco2-handoff-check`` reads them
+back, and ``make eco2-lef-check`` requires the LEF's pins to equal release
+1.0's. Its base layers, cells, places, pins and outline are release 1.2's,
+and the changes are below (Release 1.3 changes).
+
+Release 1.2 is handed over from its own
 layout: ``make spare-handoff`` writes the views into ``build/handoff_spare``
 and ``make spare-handoff-check`` reads them back. ``make spare-lef-check``
 requires the LEF's pins to equal release 1.0's (``scripts/lef_compare.py``),
@@ -410,6 +417,40 @@ SPEF as ordinary cells named ``spareNN_<cell>_<k>``, on tie nets
    :start-after: .. integration-tables: scan chains
    :end-before: .. integration-tables: end
 
+Release 1.3 changes
+-------------------
+
+Release 1.3 reconnects three spare cells of release 1.2 in metal
+(*Dipladenia-WB release 1.3 change plan*). For the chip:
+
+- The ID register reads 0x5742_0103 in release 1.3, its revision field
+  [7:0] being 0x03. Releases 1.0, 1.1 and 1.2 read 0x5742_0100, so
+  software can tell release 1.3 from the others, but not those three
+  apart.
+- After a core reset the block captures no settings transfer until the
+  clear that follows the reset has ended (at most 40 ns after the later of
+  the reset's end and the last B response of the bursts that the clear
+  finishes). Frames that start in that clear keep the reset settings, are
+  neither written back nor sent to the panel, and raise nothing. A pending
+  UPDATE is taken by the first frame start after the clear, so
+  UPDATE_PENDING can stay set that long. A second core reset during the
+  clear raises nothing more (*Dipladenia-WB interface*, Frames cut by a
+  core reset). An UPDATE that reaches the core side during the clear of an
+  AXI-side reset is likewise held until the clear ends.
+- The masks that change are M1 to M4 and the vias V1 to V3. Base layers,
+  M5 to M9 and V4 to V8 are release 1.2's, so release 1.2's base-layer and
+  upper-metal masks stand. 13 nets changed, 3 of them new and 3 removed.
+- Pins, pin order, outline, placement and clock tree are release 1.2's, and
+  the LEF equals release 1.0's. The netlist, SPEF, Liberty, SDC and GDS
+  views are new as a set.
+- Scan chains are unchanged. The three spares join no chain: the NOR2 and
+  the two NAND2 cells are combinational, and their faults are tested
+  through the flops that they feed. The three inverters that the change
+  leaves with open outputs are untestable.
+- The spares used are ``spare14_nor2x1_1`` and the two NAND2 cells of
+  ``spare53``, so group spare53 has no NAND2 left (the spare check's reserve
+  table).
+
 Power
 -----
 
@@ -468,12 +509,12 @@ own sources.
 Known weaknesses
 ----------------
 
-- The Liberty views of release 1.2 miss the read-back bounds at two ports
-  (run R16): ``cfg_wdata[21]`` input hold reads 14.5 ps at SS and 10.9 ps
-  at TT less slack than the block, and ``bl_sof`` input hold at TT 4.3 ps
-  more, against bounds of 10 and 4 ps. FF is within both. A top that times
-  the block through these views should check those two ports flat, with
-  the netlist and SPEF.
+- The Liberty views model each input as one lumped capacitance, so a port
+  whose net to its port buffer is long reads a little more hold slack
+  through the view than in the block: about 3 ps at TT for ``bl_sof`` and
+  ``bl_valid`` on releases 1.2 and 1.3 (16 to 21 fF, 1.8 to 2.2 kOhm). The
+  read-back holds it within 4 ps. A top with little hold margin at those
+  ports should time them flat, with the netlist and SPEF.
 
 - The block places about 36,000 cells, not the 50,000 that the
   Dipladenia-WB requirements estimated (*Dipladenia-WB block plan*, Sizes

@@ -13,7 +13,8 @@ came from the router's timing and is fixed. The second is a limit of the
 view's pin model on a long port net and remains.
 
 The views and their read-backs were made on 4 threads as below, with
-``HANDOFF_TOOL_TCL`` given as the tools' make include is to set it. The
+``HANDOFF_TOOL_TCL`` given on the command line as the tools' make include
+now sets it. The
 flattened SDCs were held as they were (``-o``), because the checkout is
 newer than the R16 build. Each hand-off took 2.3 to 2.7 minutes, each
 read-back 4.5 to 5.2 and the damage cases 5.3.
@@ -178,16 +179,56 @@ The damage cases were all caught on the release 1.0 views, among them a new
 one whose typical view loses the minus signs of the ``bl_sof`` hold arcs
 (-165.59 ps).
 
+Net derates in the trial top
+----------------------------
+
+The trial top took its constraints from the block's without any derate, so
+that the view's arcs, which hold the block's own derates, are not derated
+twice. The timer counts a port's driving cell into the port's net, though,
+and the block's session derates that net. The top's constraints now keep
+the block's global net derates (0.95 early, 1.05 late), which touch the
+port nets and no arc of the view, while cell derates and exceptions stay
+out (``scripts/handoff_timing.tcl``, commit 386e5a9). The read-backs of all
+three releases were run again on the views above, and the damage cases
+too (3 caught: ``lef_pin_moved``, ``sdc_cfg_budget``, ``lib_hold_sign``).
+Largest residual that the check held, in ps:
+
+=======  ======  ===================  ================
+release  corner  before (writer fix)  with net derates
+=======  ======  ===================  ================
+1.0      SS      3.60                 3.12
+1.0      TT      3.85                 4.30
+1.0      FF      3.45                 3.62
+1.1      SS      3.60                 3.12
+1.1      TT      3.85                 4.29
+1.1      FF      3.44                 3.62
+1.2      SS      5.07                 7.12
+1.2      TT      4.29 (fails)         5.12
+1.2      FF      3.83                 4.33
+=======  ======  ===================  ================
+
+The held residual is the largest of either side against its own bound (4 ps
+optimistic, 10 ps pessimistic). Release 1.2's worst is now on the
+pessimistic side (``bl_valid`` input setup, -5.12 ps at TT), and every
+optimistic residual is within 4 ps. All three read-backs pass:
+
+.. code-block:: text
+
+   handoff check: PASS, see build/handoff/readback.rst
+   handoff check: PASS, see build/handoff_eco1/readback.rst
+   handoff check: PASS, see build/handoff_spare/readback.rst
+
+The remaining optimism at ``bl_sof`` and ``bl_valid`` is the lumped pin of a
+long port net, about 3 ps at TT on release 1.2, and stays a limit of the
+Liberty views.
+
 Not checked
 -----------
 
-- The tools' make include does not set ``HANDOFF_TOOL_TCL`` yet, so these
-  runs gave it on the command line.
 - The views were not read at a chip top, and ``bl_sof`` and ``bl_valid`` were
   not timed flat there.
-- The read-back's top constraints leave the port drivers without derates,
-  and the figures above with derated drivers come from a trial session
-  only.
 - The SPEF and the LEF were written again but not compared with R16's own
   files. The LEF comparisons against release 1.0 passed for releases 1.1
   and 1.2.
+- These runs used the R16 build with the flattened constraints held as they
+  were (``-o``), since the checkout was newer than that build.
