@@ -118,9 +118,10 @@ receives every accepted beat with its markers as they came.
 Ready
 ~~~~~
 
-``bl_ready`` is low while ``rst_core_n`` is asserted and until the block is
-ready again after it. Otherwise it follows the settings of the frame in
-progress:
+``bl_ready`` is low while ``rst_core_n`` is asserted and after it until the
+clears that the reset starts have ended (the drain link's, once the AXI side
+has finished the bursts it issues, and the panel FIFO's). Otherwise it
+follows the settings of the frame in progress:
 
 .. list-table::
    :header-rows: 1
@@ -493,22 +494,13 @@ logic behind it is in reset.
        the reset cut one or more writeback frames (see Frames cut by a core
        reset). The panel side sends the beat it holds, then discards the
        FIFO. Frames after the reset use the reset settings until software
-       writes UPDATE again; a transfer already pending is taken again. In
-       release 1.3 the core side captures no transfer while the clear is
-       under way (see Frames cut by a core reset), so frames whose first
-       beat comes during the clear keep the reset settings.
+       writes UPDATE again; a transfer already pending is taken again.
    * - ``rst_fab_n``
      - AXI outputs idle (``axi_awvalid``, ``axi_wvalid``, ``axi_bready``
        low), outstanding bursts are abandoned with the NoC. The write side
        stops the writeback of the frame in progress (FRAME_DROPPED) and
        empties the write buffer. Writeback starts again with the next frame
-       after the handshake; a frame starting before then is dropped. In
-       release 1.3 an UPDATE is not captured while this clear is under way:
-       a transfer that reaches the core side then is taken by the first
-       frame start after the clear, and a set that the core side had
-       captured but not yet acknowledged is captured again after the clear,
-       so that it may be applied both to a frame during the clear and to
-       the first frame after it (with the same values).
+       after the handshake; a frame starting before then is dropped.
    * - ``rst_pix_n``
      - ``pn_valid`` low, the panel FIFO is emptied. With the panel live,
        ``bl_ready`` is low until the handshake completes. Writeback goes on.
@@ -556,16 +548,11 @@ A first beat whose handshake falls on the ``clk_core`` edge at which the
 asynchronous reset arrives may or may not open a frame. Either way the
 frame raises at most one event.
 
-The clear that follows a core reset lasts until the AXI side has finished
-the bursts it issues (their last B response), and then for the clear
-handshake: it ends at most 40 ns after the later of that response and the
-end of the reset, at the nominal clock periods. While it is under way, the
-core side captures no settings transfer (release 1.3). A frame whose first
-beat comes during the clear therefore has the reset settings, writeback
-and panel off, and is neither written back nor raises an event; a transfer
-pending across the reset, or written during the clear, is taken by the
-first frame start after the clear. A second core reset during the clear so
-finds no writeback frame opened since the first, and raises nothing more.
+After a core reset ``bl_ready`` stays low until the clears that the reset
+starts have ended: the drain link's, which waits for the AXI side to finish
+the bursts it issues, and the panel FIFO's (Ready). No frame starts during
+the clear, so a second core reset before the clear ends finds no writeback
+frame opened since the first, and raises nothing more.
 
 Two cases can lose a flag:
 
@@ -575,10 +562,10 @@ Two cases can lose a flag:
   it.
 - The cases with ``rst_fab_n`` in the table below.
 
-In releases 1.1 and 1.2 a third case lost a flag: a frame admitted while
-the clear of an earlier core reset was still under way, with an UPDATE that
-was pending across the first reset and turned writeback on, and cut by a
-second core reset before that clear ended, raised nothing.
+Up to release 1.2 this note also listed a frame admitted during the clear
+of an earlier core reset and cut by a second one. No such frame can be
+admitted, because ``bl_ready`` is held low for the whole clear, in every
+release.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ eco2-cones:
 	  status=$$?; grep -v '^  differs' $(ECO_CONES_OUT); exit $$status
 
 # FAILURE CASES
-# Each case damages the map, or the list of changed cones, of the small pair
+# Each case damages the map, the list of changed cones or the start netlist of the small pair
 # in tests/cases/eco_cones and must make the comparison fail with every
 # 'Expected:' line that it gives. The pair itself must pass first.
 ECO_CONES_CASE_DIR = tests/cases/eco_cones
@@ -45,12 +45,12 @@ test-eco-cones:
 	@for case in $(ECO_CONES_CASES); do \
 	  name=$$(basename $$case .sed); dir=$(ECO_CONES_CASE_OUT)/$$name; \
 	  damaged=$$(sed -n 's/^# Damages: //p' $$case); \
-	  test "$$damaged" = map.txt -o "$$damaged" = changed.txt || { echo "NO DAMAGE: $$case"; exit 1; }; \
+	  test "$$damaged" = map.txt -o "$$damaged" = changed.txt -o "$$damaged" = start.v || { echo "NO DAMAGE: $$case"; exit 1; }; \
 	  rm -rf $$dir; mkdir -p $$dir; \
-	  cp $(ECO_CONES_CASE_DIR)/map.txt $(ECO_CONES_CASE_DIR)/changed.txt $$dir/; \
+	  cp $(ECO_CONES_CASE_DIR)/map.txt $(ECO_CONES_CASE_DIR)/changed.txt $(ECO_CONES_CASE_DIR)/start.v $$dir/; \
 	  sed -f $$case $(ECO_CONES_CASE_DIR)/$$damaged > $$dir/$$damaged; \
 	  if cmp -s $$dir/$$damaged $(ECO_CONES_CASE_DIR)/$$damaged; then echo "NO DAMAGE: $$case left $$damaged as it was"; exit 1; fi; \
-	  if $(ECO_CONES_CASE_RUN) --start $(ECO_CONES_CASE_DIR)/start.v --target $(ECO_CONES_CASE_DIR)/target.v \
+	  if $(ECO_CONES_CASE_RUN) --start $$dir/start.v --target $(ECO_CONES_CASE_DIR)/target.v \
 	      --edits $$dir/map.txt --expect-changed $$dir/changed.txt > $$dir/run.log 2>&1; then \
 	    echo "NOT CAUGHT: $$case passed"; exit 1; \
 	  fi; \
@@ -66,11 +66,10 @@ test-eco-cones:
 # in release 1.2 under the same estimate (flow/eco2_timing.tcl).
 ECO2_PLAN_DIR      = build/eco2/plan_timing
 ECO2_PLAN_DEF     ?= $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/spare_eco/6_final.def
-ECO2_PLAN_NEW      = spare14_nor2x1_1/A spare14_nor2x1_1/B spare53_nand2x1_1/A spare53_nand2x1_1/B \
-  spare53_nand2x1_2/A spare53_nand2x1_2/B
-ECO2_PLAN_OLD      = _40891_/A _42357_/A _42373_/A
-ECO2_PLAN_ENDS     = u_settings_cdc.captured_q*/D u_settings_cdc.pending_q*/D u_settings_cdc.ack_q*/D \
-  u_settings_cdc.pending_settings*/D u_register_port.rdata_q?0??_DFFE*/D u_register_port.rdata_q?1??_DFFE*/D
+ECO2_PLAN_NEW      = spare53_nand2x1_1/A spare53_nand2x1_1/B spare53_nand2x1_2/A spare53_nand2x1_2/B _42505_/A
+ECO2_PLAN_OLD      = _42357_/A _42373_/A _42505_/A
+ECO2_PLAN_ENDS     = u_register_port.rdata_q?0??_DFFE*/D u_register_port.rdata_q?1??_DFFE*/D \
+  u_register_port.rdata_q*/D
 ECO2_PLAN_RUNS     = $(foreach side,new old,$(foreach mode,func shift,$(foreach corner,slow fast,\
   $(ECO2_PLAN_DIR)/$(side)_$(mode)_$(corner).tsv)))
 

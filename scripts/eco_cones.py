@@ -241,6 +241,9 @@ def compare(edits):
     target = Netlist(arguments.target)
     common = sorted(set(start.sinks) & set(target.sinks))
     only_target = sorted(set(target.sinks) - set(start.sinks))
+    only_start = sorted(sink for sink in set(start.sinks) - set(target.sinks) if not sink.startswith("spare"))
+    if only_start:
+        fail(f"sinks only in the start netlist that are no spares: {' '.join(only_start[:10])}")
     if len(common) < arguments.min_sinks:
         fail(f"only {len(common)} common sinks: the netlists do not match by register name")
     differing = []

@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 8
 
 # MODES
 [[mode]]
@@ -163,7 +163,7 @@ reason = "The open-frame flag is a level held from the core reset until the clea
 scheme = "qualified"
 from = ["u_settings_cdc.transfer_q"]
 to = ["u_settings_cdc.pending_settings"]
-reason = "The transfer copy is loaded before the request rises and held until the acknowledge returns. clk_core copies it into the pending bank only on the rise of its request synchronizer (u_settings_cdc.u_request_sync), and in release 1.3 only once no clear of the drain link is under way, which can only delay the copy while the request stays high."
+reason = "The transfer copy is loaded before the request rises and held until the acknowledge returns. clk_core copies it into the pending bank only on the rise of its request synchronizer (u_settings_cdc.u_request_sync)."
 
 [[crossing]]
 scheme = "qualified"

@@ -2,20 +2,10 @@
 # connect INSTANCE PIN NET, disconnect INSTANCE PIN; a net that does not yet
 # exist is created
 
-# SETTINGS CAPTURE
-# request_seen = request_sync & !core_clear_req, a NOR2 of the synchronizer's
-# QN and core_clear_req, in place of the inverter _40891_
-connect spare14_nor2x1_1 A _07281_
-connect spare14_nor2x1_1 B net1847
-connect spare14_nor2x1_1 Y eco2_request_seen
-connect _40892_ B eco2_request_seen
-connect _59517_ A eco2_request_seen
-disconnect _40891_ Y
-
 # ID REVISION
-# read value bits 0 and 1 gain the ID select, a NAND2 of the bit's
-# inverted cone and the inverted ID select, in place of the inverters
-# _42357_ and _42373_
+# Read value bits 0 and 1 gain the ID read term: a NAND2 of the bit's
+# inverted read multiplexer and the ID bits' inverted read load, in place of
+# the inverters _42357_ and _42373_.
 connect spare53_nand2x1_1 A _15961_
 connect spare53_nand2x1_1 B _16090_
 connect spare53_nand2x1_1 Y eco2_read_bit0

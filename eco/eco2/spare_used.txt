@@ -1,4 +1,3 @@
 # Spares that the release 1.3 change connects (spare map, eco/eco2/spare_map.txt)
-spare14_nor2x1_1
 spare53_nand2x1_1
 spare53_nand2x1_2
