@@ -195,7 +195,9 @@ fixed.
      - medium
      - None. Refusing writeback frames during the clear would change
        ``accept``, which drives about a hundred registers of the admission
-       and the frame queue. The specification lists the case.
+       and the frame queue. The specification listed the case until the
+       release 1.3 review (R1) found that it cannot happen, because
+       ``bl_ready`` stays low through the whole clear.
      - bench run ``test=core_reset_cut``: a second core reset during the
        first one's clear raises nothing more (no frame admitted in between)
    * - E3
@@ -353,3 +355,142 @@ scheme.
      - Each figure was recomputed from the placement script's grid, the
        synthesized netlist and the revision's layout.
      - plan
+
+Release 1.3 review
+------------------
+
+The release 1.3 change plan (*Dipladenia-WB release 1.3 change plan*) was
+reviewed against the requirements, the specification, the release 1.2 plan
+and finding E2, with the patched RTL, release 1.2's final netlist and DEF
+and the synthesized release 1.3 netlist. Its first version also held the
+settings capture during the drain link's clear, to remove E2. The review
+worked resets of every kind, order and length through it in a testbench of
+its own (360 random runs a release, a sweep of a second core reset at each
+nanosecond of the first clear, six directed cases), proved the map's cones
+with a solver, ran the mapped netlist at gate level and timed the other
+loads of the changed nets. The plan, the specification and the map carry
+the fixes below, and the revised plan (the ID revision alone) was read
+again against the routed layout (V findings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - E2 cannot happen in any release. After a core reset
+       ``pixel_input`` holds ``bl_ready`` low until both clears that the
+       reset starts have ended, so no frame starts or is admitted during
+       the clear. With that hold removed from the RTL, release 1.2 admitted
+       frames in the clear in all 31 sweep runs and lost the flag in 19,
+       so the hold, not the capture gate, is what prevents E2.
+     - high
+     - The capture gate is dropped and release 1.3 is the ID revision
+       alone. The specification states when ``bl_ready`` rises after a
+       core reset and no longer lists E2.
+     - the review's sweep; bench run BENCH_RUN_E2
+   * - R2
+     - The reference model kept ``ID_VALUE`` at 0x5742_0100, so the bench
+       failed on release 1.3 (``test=registers``, ``test=reset_alone``).
+     - high
+     - A model patch of release 1.3 sets 0x5742_0103.
+     - ``make eco2-function``; sign-off bench and gate simulation
+   * - R3
+     - With the gate, ``rst_cfg_n`` during any clear lost a set that had
+       reached ``clk_core``, against the specification's ``rst_cfg_n``
+       row.
+     - medium
+     - Gate dropped. ``settings_cdc`` is release 1.2's.
+     - ``make eco2-cones`` (only the two read bits differ)
+   * - R4
+     - With the gate, UPDATE waited for the whole of a held ``rst_fab_n``
+       (2,081 ns against 189 ns), panel-only settings too, and a set taken
+       during an AXI-side clear was applied again after it.
+     - medium
+     - Gate dropped.
+     - ``make eco2-cones``
+   * - R5
+     - The claim that M5 stays rested on no script, since the only ECO
+       route of the project reroutes touched nets up to M7, and
+       ``_15961_`` and ``_15977_`` have M5 trunks. The frozen layers left
+       out V4.
+     - medium
+     - The metal-only stage keeps the wiring of a net that only gains a
+       load, routes on M2 to M4 with V4 blocked near the change, and
+       compares every other net and the M5 to M9 and V4 to V8 shapes with
+       the start. V4 is in the frozen layers.
+     - ``make eco2-layout`` (DEF comparison); sign-off frozen
+   * - R6
+     - The pre-route table left out the other loads of the nets that gain
+       a load (with the gate, ``core_clear_req`` to
+       ``row_address[26]`` fell from +101.7 to +82.2 ps at SS).
+     - low
+     - Without the gate only ``_16090_`` gains loads besides the two
+       multiplexer nets, and its other ID bits are in the table (+2,016 ps
+       at SS, 10 ps less).
+     - ``make eco2-plan-timing``; sign-off slack on the routed layout
+   * - R7
+     - The shift hold column hid a -16.1 ps estimate to
+       ``pending_settings[26]`` and misquoted its sign-off figure.
+     - low
+     - Gate dropped, so that path is not in the change.
+     - plan, Timing before routing
+   * - R8
+     - ``nets_rerouted`` was allowed 99 where the plan derived 13.
+     - low
+     - The goal is the plan's count, 8 for the ID revision.
+     - sign-off goals
+   * - R9
+     - The 40 ns bound on the end of the clear was not derived and cannot
+       be seen at the ports (worst 28.7 ns over 720 runs).
+     - low
+     - Removed with the gate. The specification ties ``bl_ready`` to the
+       end of both clears.
+     - specification, Ready
+   * - R10
+     - The dead inverters' nets keep their wiring unless the stage deletes
+       it, which the routing and structure checks would see.
+     - low
+     - The stage removes the nets with no pins left, with their wires.
+     - ``make eco2-layout``; sign-off routing and structure
+   * - R11
+     - No bench case covered the changed behaviour, and ATPG patterns must
+       be made again.
+     - low
+     - The bench reads the ID in the first access after each reset and
+       sweeps a second core reset through the clear. The chains are
+       unchanged, and the scan shift simulation runs on the release 1.3
+       netlist. ATPG is the chip's.
+     - BENCH_RUN_ID; ``make eco2-own-checks`` (scan shift)
+   * - R12
+     - The plan listed neither the masks that change nor the reserve left.
+     - low
+     - Both are in the plan and the integration notes (M1 to M4 and V1 to
+       V3; spare53 without NAND2, 25.9 um to the nearest).
+     - ``make eco2-spare-check`` (reserve table)
+   * - R13
+     - ``_16090_`` is the inverted ID read load (index 31, mapped, a read
+       access), not the ID select alone.
+     - low
+     - Wording corrected. The function was proved either way.
+     - plan, Mapping onto spares
+   * - R14
+     - The cone comparison skipped registers found only in the start
+       netlist.
+     - low
+     - It fails on any such register that is not a spare.
+     - ``make test-eco-cones`` (case ``extra_register``)
+
+Cases that passed: the map's cones (a solver proved all 1,261 cones that
+the edited nets reach, and found the 244 that a polarity error breaks); the
+ID in the first access after every reset, alone, twice, in every order and
+all four together, in the RTL and in the mapped netlist at gate level; the
+settings handshake at every reset (no deadlock, no set with other values,
+UPDATE_PENDING right); a second core reset at every gap; resets of 4 to 12
+cycles of their own clock; the clock domains of the new paths; the tie nets
+(``spare53_high`` from 11 to 7 inputs); the net count and the existing
+layers of the changed nets.

@@ -29,8 +29,9 @@ earlier core reset is under way, and cut by a second core reset before
 that clear ends, would get no FRAME_DROPPED. The first version of this
 plan removed it by holding the settings capture of ``settings_cdc`` while
 ``core_clear_req`` is high, one NOR2 spare in front of the synchronizer's
-inverter. The review of that plan (R1 below, in *Dipladenia-WB design
-review*) found that the case cannot happen in any release:
+inverter. The review of that plan (finding R1 of the release 1.3 review in
+*Dipladenia-WB design review*) found that the case cannot happen in any
+release:
 
 - ``pixel_input`` holds ``bl_ready`` low after a core reset until both
   clears that the reset starts have ended (``recovering``, set by the reset
@@ -50,20 +51,24 @@ clear, and it no longer lists E2 among the cases that can lose a flag.
 E3 and E4 stay as they are, because neither fits a metal-only revision:
 
 - E3, a FRAME_DROPPED raised less than 70 ns before a core reset, is lost
-  because the reset clears ``u_core_event_cdc``'s gathered bits and request
-  (``gathered_q``, ``request_q``) before the register side takes them.
-  Keeping them through the core reset removes their reset from the two
-  gathered flops' and the request's next-state logic, a few spare gates,
-  but they then power up unknown. A clean power-up needs a reset that
+  because the reset clears the drop's path to the register side: the flags
+  that raise it (``frame_dropped``, ``drops_waiting``, ``geometry_error``)
+  and ``u_core_event_cdc``'s gathered bits and request (``gathered_q``,
+  ``request_q``). Keeping all of them through the core reset removes their
+  reset from their next-state logic, a few spare gates each, but they then
+  power up unknown. A clean power-up needs a reset that
   clears them only when ``rst_cfg_n`` is asserted too, which is a new
   reset crossing into ``clk_core`` with its own synchronizer (two spare
   flops and their clock on the ``clk_core`` tree). That is a change of the
   reset scheme, and the release 1.1 review already declined it for the
   double delivery that it risks.
 - E4, the flags of frames that ``rst_fab_n`` cuts close to a core reset,
-  is lost on the AXI side, whose flag synchronizer and event transfer the
-  AXI-side reset clears. Keeping them needs the same kind of change on
-  ``clk_fab`` and the open-frame flag's crossing.
+  are lost on the AXI side, which leaves its reset with ``clear_seen`` set
+  and so never sees the rise of the core reset's clear, and whose event
+  transfer the AXI-side reset clears. Telling a clear that is already high
+  after an AXI-side reset from a new one needs state that outlives that
+  reset, the same kind of change on ``clk_fab`` and the open-frame flag's
+  crossing.
 
 Changed registers
 -----------------
@@ -83,11 +88,12 @@ Mapping onto spares
 Read bits 0 and 1 of the register port are each an ``AO32`` (``_42363_``,
 ``_42374_``) whose first term, the bit's read value, comes from an inverter
 of the bit's read multiplexer (``_42357_`` from ``_15961_`` for bit 0,
-``_42373_`` from ``_15977_`` for bit 1). The ID bits that are already ones
-(8, 17, 22, 24 to 26, 28 and 30) take their read term from ``_16110_``, the
-inverse of ``_16090_`` (the OR2 ``_42485_``), which is high when the ID is
-read. A NAND2 of the multiplexer net and ``_16090_`` gives the read value
-or that term, in place of each inverter.
+``_42373_`` from ``_15977_`` for bit 1). ``_16090_`` (the OR2 ``_42485_``)
+is low when the ID is read (index 31, mapped, a read access). ID bits 17
+and 22 take their read term from it directly, bits 24 to 26, 28 and 30 from
+its inverse ``_16110_``, and bit 8 from another decode (``_16042_``). A
+NAND2 of the multiplexer net and ``_16090_`` gives the read value or the ID
+term, in place of each inverter.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +125,10 @@ Their nets (``_15962_``, ``_15978_``) lose every load and are removed with
 their wiring. The dead inverters stay in the netlist, add about 0.5 fF to
 the nets they read, and are untestable for ATPG. Group spare53 has no NAND2
 left, and the farthest standard cell from an unused NAND2 is then 25.9 um
-away, within the plan's 26 um (the spare check's reserve table).
+away, just within the plan's 26 um (the spare check's reserve table). A
+later fix that takes a NAND2 of spare52 or spare54 breaks that bound, and
+the spare check, which holds the bound over the placed reserve, reports it
+only in its reserve table.
 
 ``make eco2-cones`` passes with the map, and fails on each of its failure
 cases (a wrong input, a load not moved, an unknown cell, an unreadable line,
@@ -141,8 +150,13 @@ wiring of these nets lies on M1 to M4, and ``_15961_`` and ``_15977_``
 also have M5 trunks with their V4 cuts. The new nets and branches are
 routed on M2 to M4 with V4 blocked near the change, and the existing
 wiring of a net that only gains a load is kept, so M5 to M9 and V4 to V8
-are unchanged, which sign-off's ``[frozen] layers`` holds. The masks that
-change are M1 to M4 and V1 to V3 (``runs/r17_eco2_layout.rst``).
+are unchanged, which sign-off's ``[frozen] layers`` holds. The pins are
+reached from M2, so M1 is unchanged too, and six masks change: V1, M2, V2,
+M3, V3 and M4.
+
+The capture values of ``rdata_q[0]`` and ``rdata_q[1]`` change when the ID
+is read in a capture cycle, so release 1.2's test patterns must be made
+again for release 1.3. The chains are release 1.2's.
 
 Timing before routing
 ---------------------
@@ -179,6 +193,11 @@ the same estimate in parentheses:
      - +113.0 (+109.3)
      - as below
      - as below
+   * - ID bits 17 and 22, loads of ``_16090_``
+     - +1,978 / +1,974 routed (+1,988 / +1,984)
+     - +142.8 / +147.0 routed
+     - as below
+     - as below
    * - every read register
      - +1,936 (+1,957)
      - +29.8 (+29.8)
@@ -186,7 +205,8 @@ the same estimate in parentheses:
      - +29.8 (+29.8)
 
 The shift columns give the worst path to the read registers, whichever path
-it is. The read path runs on ``clk_cfg`` (5 ns), so the 32 ps that the NAND2
+it is. The row of bits 17 and 22 was timed on the routed layout with the
+stage's parasitics, by the plan's review. The read path runs on ``clk_cfg`` (5 ns), so the 32 ps that the NAND2
 and its wire cost the setup of bits 0 and 1, and the 10 ps that the two new
 loads cost the other ID bits, leave more than 1.9 ns. Every new path adds
 delay where hold was already met, so hold improves or stays, and no new

@@ -97,7 +97,7 @@ to south, north and south pins from west to east, and a bus that runs in
 order is given by its first and last pin. The pin shapes themselves are in
 the LEF.
 
-.. include:: integration_tables_spare.rst
+.. include:: integration_tables_eco2.rst
    :start-after: .. integration-tables: pin edges
    :end-before: .. integration-tables: supply pins
 
@@ -146,7 +146,7 @@ the OCV derates, as the clock-plan runs time it (*Dipladenia-WB clock plan*,
 Achieved latency). In ``shift`` every tree is clocked from ``scan_clk``
 through its clock mux, so those rows count from the ``scan_clk`` pin.
 
-.. include:: integration_tables_spare.rst
+.. include:: integration_tables_eco2.rst
    :start-after: .. integration-tables: clock insertion
    :end-before: .. integration-tables: scan chains
 
@@ -413,43 +413,39 @@ SPEF as ordinary cells named ``spareNN_<cell>_<k>``, on tie nets
   ``except`` in its frozen table, puts a used spare flop on a chain and
   delivers a new netlist, SPEF and test program with the new metal.
 
-.. include:: integration_tables_spare.rst
+.. include:: integration_tables_eco2.rst
    :start-after: .. integration-tables: scan chains
    :end-before: .. integration-tables: end
 
 Release 1.3 changes
 -------------------
 
-Release 1.3 reconnects three spare cells of release 1.2 in metal
+Release 1.3 reconnects two spare cells of release 1.2 in metal
 (*Dipladenia-WB release 1.3 change plan*). For the chip:
 
 - The ID register reads 0x5742_0103 in release 1.3, its revision field
   [7:0] being 0x03. Releases 1.0, 1.1 and 1.2 read 0x5742_0100, so
   software can tell release 1.3 from the others, but not those three
   apart.
-- After a core reset the block captures no settings transfer until the
-  clear that follows the reset has ended (at most 40 ns after the later of
-  the reset's end and the last B response of the bursts that the clear
-  finishes). Frames that start in that clear keep the reset settings, are
-  neither written back nor sent to the panel, and raise nothing. A pending
-  UPDATE is taken by the first frame start after the clear, so
-  UPDATE_PENDING can stay set that long. A second core reset during the
-  clear raises nothing more (*Dipladenia-WB interface*, Frames cut by a
-  core reset). An UPDATE that reaches the core side during the clear of an
-  AXI-side reset is likewise held until the clear ends.
-- The masks that change are M1 to M4 and the vias V1 to V3. Base layers,
-  M5 to M9 and V4 to V8 are release 1.2's, so release 1.2's base-layer and
-  upper-metal masks stand. 13 nets changed, 3 of them new and 3 removed.
+- Nothing else of the function changes. The reset outcomes are those of
+  releases 1.1 and 1.2. The specification now states that ``bl_ready``
+  stays low after a core reset until the clears that the reset starts have
+  ended, so a frame admitted during such a clear and cut by a second core
+  reset, which it listed as a lost flag up to release 1.2, cannot occur
+  (*Dipladenia-WB interface*, Ready and Frames cut by a core reset).
+- Six masks change: V1, M2, V2, M3, V3 and M4. Base layers, M1, M5 to M9
+  and V4 to V8 are release 1.2's, so release 1.2's other masks stand. 8
+  nets changed, 2 of them new and 2 removed.
 - Pins, pin order, outline, placement and clock tree are release 1.2's, and
   the LEF equals release 1.0's. The netlist, SPEF, Liberty, SDC and GDS
   views are new as a set.
-- Scan chains are unchanged. The three spares join no chain: the NOR2 and
-  the two NAND2 cells are combinational, and their faults are tested
-  through the flops that they feed. The three inverters that the change
-  leaves with open outputs are untestable.
-- The spares used are ``spare14_nor2x1_1`` and the two NAND2 cells of
-  ``spare53``, so group spare53 has no NAND2 left (the spare check's reserve
-  table).
+- Scan chains are unchanged. The two NAND2 spares are combinational and
+  are tested through ``rdata_q[0]`` and ``rdata_q[1]``, whose capture
+  values change, so test patterns must be made again. The two inverters
+  that the change leaves with open outputs are untestable.
+- The spares used are the two NAND2 cells of ``spare53``, so that group has
+  no NAND2 left, and the farthest standard cell from an unused NAND2 is
+  25.9 um away, against the plan's 26 um.
 
 Power
 -----
@@ -467,7 +463,7 @@ Power
 
 The supply pins are generated from the final layout:
 
-.. include:: integration_tables_spare.rst
+.. include:: integration_tables_eco2.rst
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: clock insertion
 
@@ -528,13 +524,14 @@ Known weaknesses
 - Hold margin at FF is thin (*Dipladenia-WB*, Targets and results), and the
   port budgets count on a minimum delay of 0 outside. The chip must not
   deliver an input earlier than that against our clock.
-- A frame admitted during the clear that follows a core reset, and cut by a
-  second core reset before that clear ends, is lost without a flag. So is a
-  FRAME_DROPPED raised less than 70 ns before a core reset, and the flags
-  of frames that ``rst_fab_n`` cuts close to a core reset
+- A FRAME_DROPPED raised less than 70 ns before a core reset is lost, and
+  so are the flags of frames that ``rst_fab_n`` cuts close to a core reset
   (*Dipladenia-WB interface*, Frames cut by a core reset). Release 1.0 also
   lost the flag of every frame that a lone ``rst_core_n`` cut before any of
   its bursts reached the AXI side.
+- A frame whose pending set turns the panel on while the clear of a
+  ``rst_pix_n`` is under way can lose its first beats, SOF included, at the
+  panel, in every release (*Dipladenia-WB interface*, Resets).
 - Two mutants survive that no port can show: a push into a full token
   queue that no input reaches, and the first flop of the ``clk_fab`` reset
   synchronizer left without its reset. The second only moves the release of

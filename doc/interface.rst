@@ -120,8 +120,12 @@ Ready
 
 ``bl_ready`` is low while ``rst_core_n`` is asserted and after it until the
 clears that the reset starts have ended (the drain link's, once the AXI side
-has finished the bursts it issues, and the panel FIFO's). Otherwise it
-follows the settings of the frame in progress:
+has finished the bursts it issues, and the panel FIFO's). Those clears also
+wait for a ``rst_fab_n`` or ``rst_pix_n`` that is held at the time, so
+``bl_ready`` then rises only some 30 to 50 ns after that reset ends. A clear
+that ``rst_fab_n`` or ``rst_pix_n`` starts once the core reset's own clears
+have ended does not hold ``bl_ready`` (see Resets). Otherwise it follows the
+settings of the frame in progress:
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +507,10 @@ logic behind it is in reset.
        after the handshake; a frame starting before then is dropped.
    * - ``rst_pix_n``
      - ``pn_valid`` low, the panel FIFO is emptied. With the panel live,
-       ``bl_ready`` is low until the handshake completes. Writeback goes on.
+       ``bl_ready`` is low until the handshake completes. Writeback goes on,
+       unless a core reset's clears are waiting for the panel (Ready). A
+       frame whose pending set turns the panel on while this clear is under
+       way can lose its first beats, SOF included, at the panel.
    * - ``rst_cfg_n``
      - registers to their reset values, ``cfg_ack``, ``cfg_rdata`` and
        ``cfg_irq`` low, UPDATE_PENDING 0. Running frames keep their settings.
