@@ -392,7 +392,9 @@ again against the routed layout (V findings).
      - The capture gate is dropped and release 1.3 is the ID revision
        alone. The specification states when ``bl_ready`` rises after a
        core reset and no longer lists E2.
-     - the review's sweep; bench run BENCH_RUN_E2
+     - the review's sweep; bench run ``test=core_reset_cut`` (a second
+       core reset in the clear of the first, 8 draws of set, lengths and
+       release, which fail on a copy without the recovery hold)
    * - R2
      - The reference model kept ``ID_VALUE`` at 0x5742_0100, so the bench
        failed on release 1.3 (``test=registers``, ``test=reset_alone``).
@@ -465,7 +467,9 @@ again against the routed layout (V findings).
        sweeps a second core reset through the clear. The chains are
        unchanged, and the scan shift simulation runs on the release 1.3
        netlist. ATPG is the chip's.
-     - BENCH_RUN_ID; ``make eco2-own-checks`` (scan shift)
+     - bench runs ``test=core_reset_cut`` (ID in the first access after
+       each reset), ``test=registers``, ``test=reset_alone``;
+       ``make eco2-own-checks`` (scan shift)
    * - R12
      - The plan listed neither the masks that change nor the reserve left.
      - low
@@ -485,12 +489,109 @@ again against the routed layout (V findings).
      - It fails on any such register that is not a spare.
      - ``make test-eco-cones`` (case ``extra_register``)
 
+The revised plan, the ID revision alone, was read again with the routed
+layout of its map: the new ``bl_ready`` text against the RTL at every reset
+order (360 random runs, 91 second-reset gaps, 1,174 sweep steps, and a
+mutant without the recovery hold that the check caught 579 times), the ID
+on the RTL and on the routed netlist at gate level, a solver proof of the
+routed netlist's changed cones, a DEF and GDS comparison with release 1.2,
+and the routed timing of the other loads of ``_16090_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - R2 was still open: the model expected 0x5742_0100.
+     - high
+     - Model patch of release 1.3.
+     - ``make eco2-function``
+   * - V2
+     - The integration notes, README and E2 row still described the
+       dropped gate and E2 as a lost flag.
+     - medium
+     - Rewritten for the ID revision. E2 is closed above as not reachable.
+     - documents
+   * - V3
+     - The plan cited R1 as an unrelated finding and a run record that did
+       not exist yet.
+     - low
+     - Citation corrected. The run records are R17 and R18.
+     - plan; run records
+   * - V4
+     - The Ready text left out two behaviours: a clear that ``rst_fab_n``
+       or ``rst_pix_n`` starts after the core reset's own clears does not
+       hold ``bl_ready`` (high for 3 to 23 cycles inside it in 302 runs),
+       and the core reset's clears wait for a held ``rst_fab_n`` or
+       ``rst_pix_n`` (``bl_ready`` rose 25 to 46 ns after its end), so
+       writeback waits for a ``rst_pix_n`` that overlaps a core reset.
+     - low
+     - Both are in the Ready section and the ``rst_pix_n`` row. No RTL
+       change, since releases 1.0 to 1.2 behave the same.
+     - the review's sweep; no bench run
+   * - V5
+     - Older than release 1.3: a frame whose pending set turns the panel
+       on during a ``rst_pix_n`` clear loses 1 to 4 beats, SOF included,
+       at the panel (322 of 322 runs after a core reset, 11 of 81 with
+       ``rst_pix_n`` alone).
+     - low
+     - Stated in the ``rst_pix_n`` row and listed as a known weakness. Not
+       fixed in a metal-only revision.
+     - the review's sweep; no bench run
+   * - V6
+     - The stage's path report timed only the spares' outputs, and the
+       plan left out ID bits 17 and 22, which also load ``_16090_``.
+     - low
+     - Rows added with the routed figures (+1,978 and +1,974 ps setup at
+       SS, +142.8 and +147.0 ps hold at FF).
+     - plan; sign-off slack
+   * - V7
+     - Bit 8 takes its ID term from ``_16042_``, bits 17 and 22 from
+       ``_16090_`` directly.
+     - low
+     - Corrected.
+     - plan
+   * - V8
+     - M1 does not change (GDS comparison), so six masks change, not
+       seven.
+     - low
+     - Corrected.
+     - plan; integration notes
+   * - V9
+     - E4 is lost because the AXI side leaves its reset with
+       ``clear_seen`` set and never sees the clear rise, and E3 also
+       involves the flags upstream of the event transfer.
+     - low
+     - Reworded. Neither changes the decision.
+     - plan
+   * - V10
+     - The NAND2 reserve is at its bound (25.947 um against 26 um), and
+       the spare check judges the bound with used spares counted.
+     - low
+     - Stated in the plan. The reserve table of the spare check shows it.
+     - ``make eco2-spare-check``
+   * - V11
+     - The test impact was not stated.
+     - low
+     - The plan and the integration notes say that patterns must be made
+       again. The scan shift simulation runs on the release 1.3 netlist.
+     - ``make eco2-own-checks``
+
 Cases that passed: the map's cones (a solver proved all 1,261 cones that
 the edited nets reach, and found the 244 that a polarity error breaks); the
 ID in the first access after every reset, alone, twice, in every order and
 all four together, in the RTL and in the mapped netlist at gate level; the
 settings handshake at every reset (no deadlock, no set with other values,
-UPDATE_PENDING right); a second core reset at every gap; resets of 4 to 12
+UPDATE_PENDING right), and with the gate dropped each set taken once in the
+directed cases; a second core reset at every gap; resets of 4 to 12
 cycles of their own clock; the clock domains of the new paths; the tie nets
 (``spare53_high`` from 11 to 7 inputs); the net count and the existing
-layers of the changed nets.
+layers of the changed nets; on the routed revision, 8 changed nets as the
+stage lists them, every other net's DEF entry and the M5 and V4 shapes of
+``_15961_`` and ``_15977_`` unchanged, and a GDS comparison that is empty
+on the base layers, M1, M5 to M9 and V4 to V8.
