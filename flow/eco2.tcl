@@ -420,6 +420,45 @@ if {$step eq "final"} {
   }
   close $file
   puts "eco2: $restored flags of the start restored"
+
+  # SUPPLY PINS LAST
+  # The DEF lists the supply pins first, so a database read from it holds
+  # them first and the abstract lists them first. They are made again, so
+  # that they come last, as in the start database.
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set io [$bterm getIoType]
+    set sig [$bterm getSigType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io
+    $bterm setSigType $sig
+    if {$special} {
+      $bterm setSpecial
+    }
+    foreach pin $pins {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+  set last [lrange [lmap bterm [$block getBTerms] {$bterm getName}] end-1 end]
+  if {$last ne {VDD VSS}} {
+    error "eco2: the supply pins are not last ($last)"
+  }
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   source $::env(PLATFORM_DIR)/setRC.tcl
