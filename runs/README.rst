@@ -34,6 +34,8 @@ R14        sign-off      -5.6    none  +9.7   26        0    5,901    39,779  ``
 R14 fixed  sign-off      +58.3   0     +9.0   17        0    5,879    39,381  ``r14_spare_first_layout.rst``
 R15        sign-off      +34.6   0     +10.0  5         0    5,937    40,030  ``r15_spare_review.rst``
 R16        release       +34.6   0     +10.0  5         0    5,937    40,030  ``r16_spare_clean.rst``
+R17        metal-only    +34.6   0     +7.5   none      0    5,937    40,030  ``r17_eco2_layout.rst``
+R18        release       R18_WNS   0     R18_HOLD   none      0    5,937    40,030  ``r18_eco2_clean.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -61,3 +63,165 @@ plan review, which wrote the release 1.2 rows of ``signoff.csv``, and R16
 ``make spare`` and ``make eco1`` from a clean checkout, which rebuilt R15's
 layout unchanged. The first R14 layout's TNS was not kept.
 
+R17 and R18 are release 1.3, the metal-only revision of release 1.2
+(variant ``eco2``). Their WNS and hold are the metal-only stage's own timing
+over both modes, as it prints it (setup 34.6 ps in ``func``, hold 7.5 ps in
+``shift``), and they route only the changed nets, so they have no overflow
+of their own. R17 ran the stage on a copy of R16's build, first with the
+first change plan and then with the reviewed one, and wrote the release 1.3
+rows of ``signoff.csv``. R18 is ``make eco2`` from a clean checkout.
+
+Release figures
+---------------
+
+The README gives the current release beside the one before it. The
+figures of releases 1.0, 1.1 and 1.2, as the README gave them up to
+release 1.2, are kept here. Release 1.0's figures come from run R10, ``make signoff`` from a clean
+checkout of commit 98972d9, which runs R11 and R16 rebuilt unchanged.
+Release 1.1's come from run R12 and were rebuilt by runs R13 and R16.
+Release 1.2's come from run R16, ``make spare`` and ``make eco1`` from a
+clean checkout of commit d10dd35 (``runs/r16_spare_clean.rst``), whose
+figures equal those of R15, the run that recorded them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 17 18 18 18 5
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.1
+     - release 1.2
+     - from
+   * - ``clk_core`` setup at SS, func (5% OCV, extracted)
+     - 943 ps, slack at least 0
+     - +52.6 ps
+     - +39.7 ps
+     - +36.3 ps (``bl_ready`` output), +62.1 ps between registers
+     - S
+   * - other clocks, setup at SS
+     - 1250, 3333, 5000, 10,000 ps
+     - met
+     - met
+     - met
+     - S
+   * - hold at FF (func / shift)
+     - at least 0
+     - +9.9 / +4.3 ps
+     - +9.9 / +4.2 ps
+     - +9.8 / +7.2 ps
+     - S
+   * - sustained throughput, 0.95 us write latency
+     - at least 1.99 pixels a cycle
+     - 1.9977
+     - 1.9977
+     - 1.9977
+     - B
+   * - insertion per domain, max (func / shift, SS)
+     - at most 350 ps
+     - ``clk_core`` 263 / 302, ``clk_fab`` 155 / 296, ``clk_pix``
+       131 / 287, ``clk_cfg`` 168 / 288 ps
+     - unchanged to 1 ps
+     - ``clk_core`` 260 / 298, ``clk_fab`` 165 / 287, ``clk_pix``
+       139 / 294, ``clk_cfg`` 172 / 291 ps
+     - C
+   * - skew outside scheduled groups (SS)
+     - at most 80 ps
+     - 35 ps (``clk_core``), 6 ps or less elsewhere
+     - the same
+     - 20 ps (``clk_core``), 9 ps or less elsewhere
+     - C
+   * - scheduled offsets (SS)
+     - at most 150 ps, within 20 ps of plan
+     - banks 78.3 for 70, blender port flops 129.5 for 140 ps early
+     - banks 78.3, ports 129.6
+     - banks 76.6, ports 129.1
+     - C
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 28.3 ps
+     - 28.3 ps
+     - 26.8 ps
+     - S
+   * - clock tree pin slew at SS and FF, both modes
+     - 60 ps, the limit at TT held at every corner
+     - 57.3 ps
+     - 57.3 ps
+     - 53.1 ps
+     - C
+   * - hold buffers
+     - at most 10% of cell area
+     - 4.08% (2,928 buffers, 232.6 um2)
+     - 4.07% (2,928 and one on a new path)
+     - 4.72% (3,662 buffers, 280.3 um2)
+     - M
+   * - SLVT cells
+     - at most 28%
+     - 2.7%
+     - 2.8%
+     - 1.3%
+     - M
+   * - outline, 3:2 at 54% starting utilization
+     - die at most 33,320 um2
+     - 223.56 x 149.04 um (33,319 um2), 57.7% final
+     - the same outline, 57.7% final
+     - the same outline, 58.4% final
+     - S, M
+   * - static IR drop with macro adders
+     - at most 2% a rail
+     - VDD 1.39%, VSS 1.37%
+     - VDD 1.39%, VSS 1.37%
+     - VDD 1.40%, VSS 1.44%
+     - S
+   * - routing, DRC, LVS
+     - none
+     - 0 router violations, DRC and LVS clean
+     - the same
+     - the same
+     - S
+   * - coverage (lines / branches)
+     - at least 90%
+     - 99.7% / 99.8%
+     - 99.7% / 99.8%
+     - 99.7% / 99.8%
+     - S
+   * - mutants (all / control)
+     - at least 85% / 70%
+     - 93.3% / 95%
+     - 93.3% / 95%
+     - 93.3% / 95%
+     - S
+   * - cells as placed
+     - about 36,000 planned, at most 72,000
+     - 36,333
+     - 36,482
+     - 40,030, of which 1,116 spares
+     - S
+   * - power at TT on the workload
+     - none
+     - 64.9 mW
+     - 64.9 mW
+     - 64.8 mW
+     - S
+   * - scan chains (flops)
+     - every functional flop
+     - 8 chains, 7,398 flops
+     - 8 chains, 7,397 flops, 11 flops off chain
+     - 8 chains, 7,408 flops
+     - O
+   * - spare cells
+     - about 2% of cell area, every region
+     - none
+     - none
+     - 62 groups of 18, 141.9 um2 (2.4%), every standard cell within
+       24.2 um of each type (bound 26 um)
+     - P
+   * - ports, pins, pin order, outline against release 1.0
+     - unchanged
+     - none
+     - unchanged (also placement and clock tree)
+     - unchanged, LEF equal
+     - S, L
+
+From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix, O
+own scan shift simulation, P spare check, L LEF comparison.

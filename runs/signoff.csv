@@ -27,6 +27,20 @@ dipladenia_wb_eco1,setup_slack_ns,0.039706
 dipladenia_wb_eco1,synth_cells,32473
 dipladenia_wb_eco1,timed_endpoints,33484
 dipladenia_wb_eco1,wire_length_um,339518
+dipladenia_wb_eco2,bench_pixels_per_cycle,1.9977
+dipladenia_wb_eco2,cell_area_um2,5936.57
+dipladenia_wb_eco2,core_area_um2,31728.4
+dipladenia_wb_eco2,die_area_um2,33319.4
+dipladenia_wb_eco2,excepted_endpoints,720
+dipladenia_wb_eco2,exceptions,14
+dipladenia_wb_eco2,hold_slack_ns,0.007237
+dipladenia_wb_eco2,max_delays_ns,0.943
+dipladenia_wb_eco2,period_ns,0.943
+dipladenia_wb_eco2,power_mw,64.8336
+dipladenia_wb_eco2,setup_slack_ns,0.036328
+dipladenia_wb_eco2,synth_cells,31999
+dipladenia_wb_eco2,timed_endpoints,33506
+dipladenia_wb_eco2,wire_length_um,349605
 dipladenia_wb_spare,bench_pixels_per_cycle,1.9977
 dipladenia_wb_spare,cell_area_um2,5936.57
 dipladenia_wb_spare,core_area_um2,31728.4
