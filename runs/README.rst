@@ -35,7 +35,8 @@ R14 fixed  sign-off      +58.3   0     +9.0   17        0    5,879    39,381  ``
 R15        sign-off      +34.6   0     +10.0  5         0    5,937    40,030  ``r15_spare_review.rst``
 R16        release       +34.6   0     +10.0  5         0    5,937    40,030  ``r16_spare_clean.rst``
 R17        metal-only    +34.6   0     +7.5   none      0    5,937    40,030  ``r17_eco2_layout.rst``
-R18        release       R18_WNS   0     R18_HOLD   none      0    5,937    40,030  ``r18_eco2_clean.rst``
+R18        release       +34.6   0     +7.5   none      0    5,937    40,030  ``r18_eco2_clean.rst``
+R19        release       +34.6   0     +7.5   none      0    5,937    40,030  ``r18_eco2_clean.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -69,7 +70,9 @@ over both modes, as it prints it (setup 34.6 ps in ``func``, hold 7.5 ps in
 ``shift``), and they route only the changed nets, so they have no overflow
 of their own. R17 ran the stage on a copy of R16's build, first with the
 first change plan and then with the reviewed one, and wrote the release 1.3
-rows of ``signoff.csv``. R18 is ``make eco2`` from a clean checkout.
+rows of ``signoff.csv``. R18 and R19 are ``make eco2`` from clean
+checkouts. R18 failed on the LEF's pin order and on the missing record
+rows, and R19 is the release run after both were fixed.
 
 Release figures
 ---------------
