@@ -130,3 +130,12 @@ routed layout follow.
 
 .. include:: clock_plan_table_spare.rst
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's trees, cells and sinks, and its change
+uses no spare flop and touches no clock net (*Dipladenia-WB release 1.3
+change plan*). The tables of its routed layout follow, and they equal
+release 1.2's but for their sources.
+
+.. include:: clock_plan_table_eco2.rst

@@ -784,7 +784,8 @@ The outline is a 3:2 rectangle with its long edges north and south.
   M8 and M9 mesh that carries the block's VDD and VSS pins on M9.
 - From release 1.2 the core also holds 62 groups of spare cells for
   metal-only fixes, placed by region from the bank row
-  (*Dipladenia-WB release 1.2 plan*).
+  (*Dipladenia-WB release 1.2 plan*). Release 1.3 uses two of them
+  (*Dipladenia-WB release 1.3 change plan*).
 
 Clock plan
 ----------

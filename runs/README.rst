@@ -64,7 +64,7 @@ plan review, which wrote the release 1.2 rows of ``signoff.csv``, and R16
 ``make spare`` and ``make eco1`` from a clean checkout, which rebuilt R15's
 layout unchanged. The first R14 layout's TNS was not kept.
 
-R17 and R18 are release 1.3, the metal-only revision of release 1.2
+R17 to R19 are release 1.3, the metal-only revision of release 1.2
 (variant ``eco2``). Their WNS and hold are the metal-only stage's own timing
 over both modes, as it prints it (setup 34.6 ps in ``func``, hold 7.5 ps in
 ``shift``), and they route only the changed nets, so they have no overflow
