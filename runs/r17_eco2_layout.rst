@@ -62,25 +62,26 @@ Before and after
 
 Release 1.2 from R16's ``--release`` report, release 1.3 from R17's sign-off:
 
-===============================  ===================  ===================
-figure                           release 1.2          release 1.3
-===============================  ===================  ===================
-setup, ``func`` SS               +36.3 ps             +36.3 ps
-hold, ``func`` FF / ``shift`` FF +9.8 / +7.2 ps       +9.8 / +7.2 ps
-setup, ``shift`` SS              +5,003.8 ps          +5,003.6 ps
-power on the workload            64.834 mW            64.834 mW
-IR drop                          1.44%                1.44%
-placed cells                     40,030               40,030
-logic cells (sign-off count)     32,411               31,939
-wire length                      349,561.5 um         349,605.2 um
-vias                             391,584              391,610
-cells added, removed, moved,     (new layout)         0, 0, 0, 0
+================================  ===================  ===================
+figure                            release 1.2          release 1.3
+================================  ===================  ===================
+setup, ``func`` SS                +36.3 ps             +36.3 ps
+hold, ``func`` FF                 +9.8 ps              +9.8 ps
+hold, ``shift`` FF                +7.2 ps              +7.2 ps
+setup, ``shift`` SS               +5,003.8 ps          +5,003.6 ps
+power on the workload             64.834 mW            64.834 mW
+IR drop                           1.44%                1.44%
+placed cells                      40,030               40,030
+logic cells (sign-off count)      32,411               31,939
+wire length                       349,561.5 um         349,605.2 um
+vias                              391,584              391,610
+cells added, removed, moved,      (new layout)         0, 0, 0, 0
 resized against the start
-nets rerouted                    (new layout)         8
-wiring layers changed            all                  V1, M2, V2, M3, V3, M4
-spares used                      none                 2 NAND2x1
-ID register                      0x5742_0100          0x5742_0103
-===============================  ===================  ===================
+nets rerouted                     (new layout)         8
+wiring layers changed             all                  V1, M2, V2, M3, V3, M4
+spares used                       none                 2 NAND2x1
+ID register                       0x5742_0100          0x5742_0103
+================================  ===================  ===================
 
 The wires grew by 43.6 um, 40 of them on M3, and there are 26 more vias.
 ``shift`` setup lost 0.2 ps, the only timing figure that moved. The logic
