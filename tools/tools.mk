@@ -21,6 +21,9 @@ SYNTH_MAX_SLVT_PCT ?= 28
 SYNTH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+# The functional mode's constraints, which also set the synthesis clock; a
+# speed grade passes its own.
+SYNTH_FUNC_SDC ?= constraints/func.sdc
 
 # LVT comes first and gives the flops and clock cells; SLVT serves late paths.
 SYNTH_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -36,12 +39,12 @@ SYNTH_MACRO_LIBS = $(foreach macro,$(SYNTH_MACROS),$(SYNTH_LIB_DIR)/$(macro).lib
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt $(SYNTH_DIR)/$(DESIGN_TOP).sdc $(SYNTH_DIR)/$(DESIGN_TOP)_shift.sdc
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl $(wildcard design.json) $(SYNTH_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_FUNC_SDC) constraints/common.tcl $(wildcard design.json) $(SYNTH_FILES)
 	@test -n "$(SYNTH_FILES)" || { echo "synthesis: design.json names no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACROS="$(SYNTH_MACROS)" \
-	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_SDC=$(SYNTH_FUNC_SDC) \
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
@@ -52,9 +55,9 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_NETLIST) scripts/count_cells.tcl
 	cat $@
 
 # The flow copies its SDC elsewhere, so it gets the mode files with their pieces written in.
-$(SYNTH_DIR)/$(DESIGN_TOP).sdc: constraints/func.sdc constraints/common.tcl scripts/flatten_sdc.tcl
+$(SYNTH_DIR)/$(DESIGN_TOP).sdc: $(SYNTH_FUNC_SDC) constraints/common.tcl scripts/flatten_sdc.tcl
 	mkdir -p $(SYNTH_DIR)
-	tclsh scripts/flatten_sdc.tcl constraints/func.sdc $@
+	tclsh scripts/flatten_sdc.tcl $(SYNTH_FUNC_SDC) $@
 
 $(SYNTH_DIR)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc constraints/common.tcl scripts/flatten_sdc.tcl
 	mkdir -p $(SYNTH_DIR)
