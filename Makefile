@@ -306,7 +306,7 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function spare-function eco2-function test-eco-netlist test-spare-check test-spare-check-used \
+ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function test-eco-netlist test-spare-check test-spare-check-used \
   test-eco-cones test-def-splice test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
@@ -634,3 +634,104 @@ eco2:
 	$(MAKE) --no-print-directory eco2-synth
 	$(MAKE) --no-print-directory eco2-layout
 	$(call own_run_all,$(ECO2_PARTS),make eco2)
+
+# RELEASE 2.0 SPEED GRADE
+# The 1.2 GHz grade of the release 1.3 function: a third set of patches
+# (eco/grade/: ID, clk_core period and the grade's constraints in the design
+# description) goes on after release 1.3's, to a copy of the locked sources.
+# It is synthesized at 833 ps (constraints/func_1200mhz.sdc) and laid out
+# anew at release 1.0's outline and pins (flow/grade.mk).
+GRADE_DIR      = build/grade
+GRADE_SRC      = $(GRADE_DIR)/src
+GRADE_PATCHES  = $(ECO2_PATCHES) $(sort $(wildcard eco/grade/*.patch))
+GRADE_DESIGN   = $(GRADE_DIR)/design.json
+GRADE_SDC      = constraints/func_1200mhz.sdc
+GRADE_NETLIST ?= $(GRADE_DIR)/synth/$(DESIGN).v
+GRADE_FILES    = python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))'
+
+.PHONY: grade-sources grade-synth grade-function
+
+grade-sources: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(GRADE_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
+	rm -rf $(GRADE_SRC).new
+	mkdir -p $(GRADE_SRC).new $(GRADE_SRC)
+	cp -r rtl tb model models design.json $(GRADE_SRC).new/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC).new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(GRADE_SRC).new/ $(GRADE_SRC)/
+	rm -rf $(GRADE_SRC).new
+	python3 scripts/eco_design.py $(GRADE_SRC)/design.json $(GRADE_SRC) > $@.partial
+	mv $@.partial $@
+
+grade-synth: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_FILES="$$($(GRADE_FILES))" \
+	  SYNTH_FUNC_SDC=$(GRADE_SDC) NETLIST=$(GRADE_NETLIST)
+
+# The function checks of the grade's configuration (lock, design, and the
+# bench at 833 ps with its coverage and mutants), which CI runs.
+grade-function: $(GRADE_DESIGN)
+	signoff run signoff/$(DESIGN)_1200mhz.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/grade_function
+
+# Release 2.0 parts: the grade's sign-off configuration, the own checks of
+# the block on the grade's layout with its clock plan and constraints, the
+# spare check, the tables, the hand-off views at 833 ps and their read-back,
+# the LEF comparison with release 1.0 and the picture.
+GRADE_HANDOFF  = build/handoff_grade
+GRADE_OWN_DIR  = build/own_grade
+GRADE_OWN_ARGS = OWN_VARIANT=$(GRADE_ECO_VARIANT) OWN_DIR=$(GRADE_OWN_DIR) OWN_REPORTS=$(GRADE_REPORTS) \
+  OWN_LOGS="$(GRADE_LOGS) $(GRADE_ECO_LOGS)" SCAN_SHIFT_CHAINS=$(GRADE_REPORTS)/scan_chains.txt \
+  CLOCK_PLAN_TABLE=doc/clock_plan_table_grade.rst CLOCK_PLAN_SCHEDULE=$(GRADE_CLOCK_PLAN) \
+  CLOCK_PLAN_FUNC_SDC=$(GRADE_SDC)
+GRADE_HANDOFF_ARGS = HANDOFF_VARIANT=$(GRADE_ECO_VARIANT) HANDOFF_DIR=$(GRADE_HANDOFF) \
+  FLOW_SDC=$(GRADE_FLOW_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) NETLIST=$(GRADE_NETLIST)
+
+.PHONY: grade grade-signoff-check grade-own-checks grade-own-block grade-spare-check grade-integration-tables \
+        grade-handoff grade-handoff-check grade-lef-check grade-image
+
+grade-signoff-check:
+	signoff run signoff/$(DESIGN)_1200mhz.toml -v
+
+grade-own-checks: $(GRADE_DESIGN)
+	$(call own_run_all,grade-own-block grade-spare-check,grade own checks)
+
+grade-own-block:
+	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_ARGS) OWN_RTL="$$($(GRADE_FILES))"
+
+grade-spare-check:
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(GRADE_ECO_RESULTS)/6_final.def \
+	  SPARE_CHECK_SITES=$(GRADE_REPORTS)/spare_sites.txt SPARE_CHECK_OUT=$(GRADE_OWN_DIR)/spare_check.txt
+
+grade-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(GRADE_OWN_ARGS) INTEGRATION_REPORTS=$(GRADE_REPORTS) \
+	  INTEGRATION_TABLES=doc/integration_tables_grade.rst
+
+grade-handoff:
+	$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_ARGS)
+
+grade-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(GRADE_HANDOFF_ARGS) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_1200mhz/report.json
+
+grade-lef-check:
+	python3 scripts/lef_compare.py --reference $(HANDOFF_DIR)/$(DESIGN).lef --revision $(GRADE_HANDOFF)/$(DESIGN).lef
+
+# The README's picture of release 2.0 (doc/layout_grade.png).
+grade-image:
+	$(call layout_image,$(GRADE_ECO_RESULTS)/6_final.def,$(abspath doc/layout_grade.png),release 2.0 layout,7_6_grade_image)
+
+# The grade from a clean checkout: the release 1.0 database and views (whose
+# final DEF is the frozen start and whose LEF the reference), the three sets
+# of patches, the synthesis at 833 ps and the grade's layout, then every part
+# whatever the others give.
+GRADE_PARTS = grade-signoff-check grade-own-checks grade-integration-tables grade-handoff grade-handoff-check \
+  grade-lef-check grade-image
+grade:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory grade-synth
+	$(MAKE) --no-print-directory grade-layout
+	$(call own_run_all,$(GRADE_PARTS),make grade)
+
+-include flow/grade.mk

@@ -1,4 +1,4 @@
-source $::env(FLOW_CONFIG_DIR)clock_plan.tcl
+source $::env(CLOCK_PLAN_TCL)
 set block [ord::get_db_block]
 
 proc pin_of {iterm} {

@@ -65,6 +65,8 @@ export FLOW_SDC_FILE          = $(FLOW_SDC)
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export CTS_CORE_BUF_LIST      = BUFx12f_ASAP7_75t_SL
 export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)cts_post.tcl
+# Groups and offsets of the clock schedule; a speed grade passes its own.
+export CLOCK_PLAN_TCL        ?= $(FLOW_CONFIG_DIR)clock_plan.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

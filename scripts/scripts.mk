@@ -51,6 +51,7 @@ own-cell-mix:
 CLOCK_PLAN_RUNS     = func_slow func_fast shift_slow shift_fast
 CLOCK_PLAN_DIR      = $(OWN_DIR)/clock_plan
 CLOCK_PLAN_SCHEDULE ?= flow/clock_plan.tcl
+CLOCK_PLAN_FUNC_SDC ?= constraints/func.sdc
 CLOCK_PLAN_TABLE    ?= doc/clock_plan_table.rst
 CLOCK_PLAN_RESULTS  = $(foreach run,$(CLOCK_PLAN_RUNS),$(CLOCK_PLAN_DIR)/$(run).txt)
 CLOCK_PLAN_CASES    = $(wildcard tests/cases/clock_plan/*.tcl)
@@ -65,7 +66,7 @@ $(CLOCK_PLAN_DIR)/%.txt: FORCE
 	-@$(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OWN_OPENROAD) NUM_CORES=1 LOG_DIR=$(abspath $(@D)) run \
 	  RUN_SCRIPT=$(abspath scripts/clock_plan.tcl) RUN_LOG_NAME_STEM=$(notdir $*) \
 	  CLOCK_PLAN_MODE=$(call clock_plan_mode,$*) CLOCK_PLAN_CORNER=$(call clock_plan_corner,$*) \
-	  CLOCK_PLAN_SDC=$(abspath constraints/$(call clock_plan_mode,$*).sdc) \
+	  CLOCK_PLAN_SDC=$(abspath $(if $(filter func,$(call clock_plan_mode,$*)),$(CLOCK_PLAN_FUNC_SDC),constraints/$(call clock_plan_mode,$*).sdc)) \
 	  CLOCK_PLAN_DEF=$(OWN_DEF) \
 	  CLOCK_PLAN_SPEF=$(abspath $(OWN_RESULTS))/6_final.spef \
 	  CLOCK_PLAN_GROUPS=$(abspath $(OWN_REPORTS))/clock_groups.txt \
