@@ -107,12 +107,20 @@ source $::env(FLOW_CONFIG_DIR)scan_clock_balance.tcl
 set_mode func
 
 # REPAIR
-# Hold is repaired to 12 ps. Sign-off times each corner alone, and its port
-# budgets then count from the register nearest that corner's mean, where this
-# session ranks one register over both corners. On the scan_in ports in scan
-# shift at FF that read 8 ps worse than here.
+# Hold is repaired to 12 ps unless the variant asks for more. Sign-off times
+# each corner alone, and its port budgets then count from the register
+# nearest that corner's mean, where this session ranks one register over both
+# corners. On the scan_in ports in scan shift at FF that read 8 ps worse than
+# here.
+set hold_margin 12
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 repair_design
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 detailed_placement
 global_route -end_incremental

@@ -6,6 +6,11 @@
 GRADE_FLOW_SDC    ?= $(GRADE_DIR)/synth/$(DESIGN).sdc
 GRADE_SHIFT_SDC   ?= $(GRADE_DIR)/synth/$(DESIGN)_shift.sdc
 GRADE_CLOCK_PLAN   = flow/clock_plan_1200mhz.tcl
+# The last stage repairs hold to 12 ps, as in release 1.2. On the grade's
+# first layout, 15 ps took 2,241 more hold buffers and 20 ps 5,093 more, and
+# 15 ps moved the worst hold at FF in scan shift at sign-off only from +2.9
+# to +3.7 ps, since that path reads 8 ps better in the flow's session.
+GRADE_HOLD_MARGIN ?= 12
 GRADE_VARIANT      = grade
 GRADE_ECO_VARIANT  = grade_eco
 GRADE_RESULTS      = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(GRADE_VARIANT)
@@ -47,10 +52,20 @@ grade-last-stage: $(GRADE_SHIFT_SDC)
 	test -f $(GRADE_RESULTS)/6_final.odb
 	$(GRADE_FLOW) FLOW_VARIANT=$(GRADE_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_1_eco \
 	  ECO_START=$(GRADE_RESULTS)/6_final.odb ECO_START_SDC=$(GRADE_RESULTS)/6_final.sdc \
-	  ECO_SDC=$(abspath $(GRADE_FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(GRADE_SHIFT_SDC)) SCAN_RECORD_DIR=$(GRADE_REPORTS)
+	  ECO_SDC=$(abspath $(GRADE_FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(GRADE_SHIFT_SDC)) SCAN_RECORD_DIR=$(GRADE_REPORTS) \
+	  ECO_HOLD_MARGIN=$(GRADE_HOLD_MARGIN) ECO_PRE_REPAIR_TCL=$(abspath flow/shift_crossing_hold.tcl)
 	$(GRADE_FLOW) FLOW_VARIANT=$(GRADE_ECO_VARIANT) do-6_report do-gds
 	cp $(GRADE_ECO_RESULTS)/6_1_fill.sdc $(GRADE_ECO_RESULTS)/6_final.sdc
 
 grade-layout:
 	$(MAKE) --no-print-directory grade-gds
 	$(MAKE) --no-print-directory grade-last-stage
+
+# Timing by clock, area and congestion of the grade's placed and final layout.
+.PHONY: grade-place-report grade-final-report
+grade-place-report:
+	$(GRADE_FLOW) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=3_6_place_report REPORT_STAGE=3_place
+
+grade-final-report:
+	$(GRADE_FLOW) FLOW_VARIANT=$(GRADE_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
+	  RUN_LOG_NAME_STEM=7_2_eco_report REPORT_STAGE=6_final

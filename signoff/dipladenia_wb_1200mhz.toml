@@ -51,12 +51,12 @@ model = ["models/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched after global placement, where the scan ports get AND gates with scan_mode and bl_ready a delayed copy for scan shift. The RTL ties scan_out low. Release 1.2 has eight chains of 7,408 flops, the eleven flops of the release 1.1 ECO included (five of 1,018 on clk_core, 1,541 on clk_fab, 232 on clk_pix, 545 on clk_cfg). Spare flops are on no chain."
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement, where the scan ports get AND gates with scan_mode and bl_ready a delayed copy for scan shift. The RTL ties scan_out low. Release 2.0 has eight chains of 7,408 flops, as release 1.2 (five of 1,018 on clk_core, 1,541 on clk_fab, 232 on clk_pix, 545 on clk_cfg). Spare flops are on no chain."
 
 # PIN TIMING
 [[timing.offset]]
 name = ["u_pixel_input.input_pixel*", "u_pixel_input.input_valid*", "u_pixel_input.input_sof*", "u_pixel_input.input_eol*", "u_pixel_input.bl_ready*"]
-reason = "The blender port flops are clocked 140 ps before the clk_core mean, because the blender budget of 615 ps counts from the clk_core pin and leaves bl_ready 300 ps for insertion, clock to output and the port buffer."
+reason = "The blender port flops are clocked 140 ps before the clk_core mean, because the blender budget of 543 ps counts from the clk_core pin and leaves bl_ready 265 ps for insertion, clock to output, the scan shift mux and the port buffer."
 
 # CONSTANT OUTPUTS
 [[allow]]
