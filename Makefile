@@ -306,7 +306,7 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function test-eco-netlist test-spare-check test-spare-check-used \
+ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function test-ready-bound test-eco-netlist test-spare-check test-spare-check-used \
   test-eco-cones test-def-splice test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
@@ -668,6 +668,14 @@ $(GRADE_DESIGN): $(GRADE_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
 grade-synth: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_FILES="$$($(GRADE_FILES))" \
 	  SYNTH_FUNC_SDC=$(GRADE_SDC) NETLIST=$(GRADE_NETLIST)
+
+# The unit tests include a directed test of the ready bound on the whole
+# block from the grade's sources, and its failure cases.
+.PHONY: test-ready-bound
+ci-unit: $(GRADE_DESIGN)
+
+test-ready-bound: $(GRADE_DESIGN)
+	sh tests/unit/ready_bound_cases.sh
 
 # The function checks of the grade's configuration (lock, design, and the
 # bench at 833 ps with its coverage and mutants), which CI runs.

@@ -91,5 +91,19 @@ for test in traffic together; do
   run "wb_fifos $test" +test=$test
 done
 
+# The whole block from the release 2.0 sources, which make grade-sources patches into build/grade.
+grade_design=build/grade/design.json
+if [ -f "$grade_design" ]; then
+  grade_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$grade_design")
+  build ready_bound $grade_files $models
+  for test in linear_floor linear_default linear_mid linear_top rgb565_floor rgb565_mid yuyv_top \
+      tile_floor tile_mid tile_top; do
+    run "ready_bound $test" +test=$test
+  done
+else
+  echo "ready_bound: FAIL ($grade_design missing, run make grade-sources first)"
+  failed=$((failed + 1))
+fi
+
 echo "unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
