@@ -139,3 +139,30 @@ change plan*). The tables of its routed layout follow, and they equal
 release 1.2's but for their sources.
 
 .. include:: clock_plan_table_eco2.rst
+
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, is synthesized and laid out anew with the
+same trees, tree builder settings and scripts, and its own plan file
+(``flow/clock_plan_1200mhz.tcl``) keeps the three groups and offsets. The
+reasons change with the period (*Dipladenia-WB release 2.0 plan*, Budgets
+at 833 ps):
+
+- ``bl_ready`` has 833 - 543 - 25 = 265 ps from the ``clk_core`` pin. On
+  the grade's layout the path takes 234.5 ps with the blender port flops'
+  clock at 127.6 ps, and the inputs keep +46.3 ps, so the group stays
+  140 ps before the mean. An earlier group gains the output and costs the
+  inputs.
+- The bank read and the bank inputs keep more than 290 ps of setup at SS,
+  so the banks stay 70 ps early for hold at their inputs.
+- The occupancy loop stays on the main tree. It closes by synthesis at
+  833 ps and repair (+58.4 ps at SS), and an offset on its registers would
+  only move slack around the loop.
+
+The last stage of the grade also gives the capture registers of the
+functional crossings 10 ps more hold uncertainty in scan shift, where they
+take data launched through another clock's tree. The tables of the grade's
+routed layout follow.
+
+.. include:: clock_plan_table_grade.rst

@@ -595,3 +595,215 @@ layers of the changed nets; on the routed revision, 8 changed nets as the
 stage lists them, every other net's DEF entry and the M5 and V4 shapes of
 ``_15961_`` and ``_15977_`` unchanged, and a GDS comparison that is empty
 on the base layers, M1, M5 to M9 and V4 to V8.
+
+Release 2.0 review
+------------------
+
+The release 2.0 plan (*Dipladenia-WB release 2.0 plan*), the 1.2 GHz
+speed grade, was reviewed against the requirements, the specification, the
+block plan, the clock plan, the grade's limits and its constraints for both
+modes. Its budgets were recomputed and worked through at SS and FF in both
+modes, one corner a session with sign-off's extracted parasitics, in these
+sessions:
+
+- R19 at 833 ps: release 1.3's final layout at the grade's constraints
+  (the plan's own class tables).
+- R20 SS and R20 FF: the grade's first layout at its functional
+  constraints, with the class tables and a second pass of the class script
+  for setup at FF and hold at SS.
+- R20 shift SS and R20 shift FF: two sessions of the review on the same
+  layout with the shift constraints, which read the clock arrival at every
+  ``clk_core`` clock pin by group and the 40 worst hold endpoints. The FF
+  session gives sign-off's worst hold to 0.01 ps.
+- R20 sign-off: the full report of the grade's configuration, which fails
+  only on the missing run record.
+
+An offset is the mean of the early and late arrival of a group against that
+of the main ``clk_core`` flops, derates included. The review also read the
+grade's flow (clock plan and last stage), the locked bench's ready check and
+threshold case, and the bench logs of the R19 and R20 sign-offs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Hold at FF in scan shift. R20 sign-off reads +2.86 ps from
+       ``u_drain_fifo.u_read_pointer.gray[0]`` to
+       ``u_read_pointer_sync.stage1[0]``, against the plan's +7.2 ps of
+       release 1.2 and 9.1 ps short of the 12 ps that the last stage repairs
+       to. In R20 shift FF 25 endpoints are below 10 ps. All but one are D
+       inputs of ``clk_core`` flops launched from another tree (the
+       read-pointer synchronizers of the drain, descriptor and panel FIFOs,
+       ``u_link_clear.u_answer_sync``, and ``u_settings_cdc.pending_settings``
+       from ``transfer_q``), which only scan mode times for hold. The other
+       is ``scan_in[1]`` at +8.5 ps. The worst path launches on the
+       ``clk_fab`` tree (155.1 ps) and captures on the ``clk_core`` tree
+       (198.3 ps), which share only the ``scan_clk`` port, so a chip top's
+       skew does not enter. Each further 1% of derate on those 329 ps of
+       separate branches costs 3.3 ps, and a top that times the block flat
+       with more than 12.9 ps of hold uncertainty on ``scan_clk`` fails it.
+       The plan gives no margin for the chip. The 4 to 6 ps that the grade's
+       flow now quotes for a chip top is derived nowhere, and the hand-off
+       read-back bounds the views to 4 ps at the ports only.
+     - medium
+     - Fixed in the flow. A stage-wide margin did not pay (15 ps took 2,241
+       more hold buffers and reached only +3.7 ps, 20 ps took 5,093 more), so the last stage
+       gives the 352 capture registers of the crossings 10 ps more hold
+       uncertainty in scan shift alone (``flow/shift_crossing_hold.tcl``,
+       842 more buffers). The plan (Hold after the tree changes) and the
+       integration notes (Release 2.0 changes) state +6 ps beyond the
+       10 ps of uncertainty, or 16 ps of hold uncertainty for a flat top.
+     - R20 final sign-off: ``hold/shift/FF`` +6.5 ps (``scan_in[1]``),
+       ``hold/func/FF`` +10.3 ps, hold buffers 5.18% of cell area
+       (``make grade-own-checks``); R21
+   * - G2
+     - ``bl_ready`` within 4 cycles of the threshold beat is not covered by
+       a bench case at 833 ps. The ready check was armed in five runs of the
+       R20 sign-off and saw 0 crossings in each (``test=threshold``: 12,032
+       beats, closest upper bound 14 words above the threshold). The
+       threshold comparison is differential (4,350 against 2,350 beats at
+       thresholds 3 and 1,003, and 1,534 against 1,334 at 3 and 103), so a
+       loop one cycle longer at both thresholds passes it. The R19 logs at
+       943 ps read the same. The bench runs the RTL without delays, so the
+       period does not change the cycle count. At 833 ps the loop is a
+       timing question, which R20 answers (+58.4 ps at SS into the loop
+       registers).
+     - medium
+     - The plan now cites the loop's routed setup and equivalence with the
+       unchanged RTL, says that the locked bench never fires its ready
+       check, and adds an own directed test of the whole block at the
+       grade's periods that measures the cycles and beats after each
+       crossing, with a failure case.
+     - R20 sign-off ``setup/func/SS`` and ``equiv``;
+       ``tests/unit/ready_bound_tb.sv`` in ``make ci``
+   * - G3
+     - The reasons of the grade's offsets rest on release 1.3's layout, not
+       on the grade's. The ``blender_ports`` reason quotes 263.4 ps for
+       ``bl_ready`` with a 25.3 ps hold buffer behind the shift mux, where
+       R20 SS has 234.5 ps against 265 ps and no hold buffer there. The
+       ``banks`` reason quotes +284 and +354 ps, where R20 SS has +312.0 ps
+       on the bank read and +290.8 ps into the bank data pins. The
+       ``occupancy_loop`` reason quotes -26.3 ps, where R20 SS has +58.4 ps.
+       The clock plan has no release 2.0 section to carry the reasons and
+       the grade's table, while the requirements want every offset written
+       with its reason and listed against its achieved latency.
+     - low
+     - Fixed. The reasons in ``flow/clock_plan_1200mhz.tcl`` quote R20, and
+       the clock plan has a Release 2.0 section with the reasons and the
+       grade's generated table.
+     - clock plan, Release 2.0; the grade's clock plan table (R20 final,
+       R21)
+   * - G4
+     - The specification is not updated for the grade. The ID row gives
+       [15:8] as release 0x01 and the value 0x5742_0103, where the grade
+       reads 0x5742_0200. The port table gives ``clk_core`` at 943 ps, so 4
+       cycles of ``rst_core_n`` read 3.8 ns where the grade allows 3.3 ns.
+       The bench passes only because the model patch carries the new ID.
+       Nothing tells software that release 2, revision 0 has release 1.3's
+       function.
+     - medium
+     - Fixed. The interface gives ``clk_core`` at 833 ps in release 2.0 and
+       the ID of every release, 0x5742_0200 being release 1.3's function at
+       1.2 GHz.
+     - bench runs ``test=registers`` and ``test=core_reset_cut`` (ID in the
+       first access after each reset) in R20 sign-off; specification
+   * - G5
+     - The plan does not say that offsets are judged at SS only. R20 SS
+       has the blender port flops 125.8 ps early (14.2 ps short of 140) and
+       the banks 67.4 ps (2.6 ps short), and R20 shift SS reads the same.
+       At FF both modes read 86.9 and 46.0 ps (53.1 and 24.0 ps short). The
+       grade's clock plan table, without derates, gives 126.5 and 67.9 ps
+       at the slow corner and 86.5 and 45.5 ps at the fast one.
+       Their effect at FF is on hold, which is met (bank ``ce_in`` +18.0 ps,
+       blender port flops +13.3 ps, ``bl_*`` inputs +18.5 ps). The plan also
+       has the bounds reversed. A larger offset gains ``bl_ready``
+       (+30.5 ps at SS) and costs the inputs (+46.3 ps), so the output
+       bounds the offset from below and the inputs from above. The two
+       balance about 8 ps earlier than R20.
+     - low
+     - Fixed in the plan (Clock plan, and The bl_* inputs).
+     - the grade's clock plan table (scheduled offsets); R20 sign-off
+       hold
+   * - G6
+     - Cell count. Sign-off reads ``cells`` as the planned count and holds
+       the design to 1.5 times it ("30848 cells (at most 1.08e+05) ...
+       72000 planned"). The ceiling is 108,000, three times the plan's
+       36,000, and not the 72,000 that the plan gives (as R9 found for
+       release 1.0). R20 synthesized 30,909 cells and placed 38,025, of which
+       1,116 are spares, so 36,909 without them (2.5% over the plan). No own
+       check holds the planned count.
+     - low
+     - Fixed in the plan (Cells, Vt and hold buffers). The run records give
+       the synthesized and placed counts against 36,000.
+     - R20 sign-off ``size``; run record
+   * - G7
+     - The plan expects synthesis at 833 ps to double the SLVT share and the
+       hold padding to stay as before. R20 places 1,548 SLVT cells of
+       38,025 (4.07%), 3.2 times R19's 1.27% and below release 1.3's
+       synthesized 4.5%. It has 3,062 hold buffers of 234.2 um2 (4.01% of
+       the standard-cell area) against R19's 3,662 (4.72%), 1,280 of them
+       for the blender port group and 657 on paths between trees. Both are
+       far under 28% and 10%, but the hold figure rests on the 12 ps margin
+       that G1 changes.
+     - low
+     - Fixed in the plan. The final figures, 3.57% SLVT and 5.18% hold
+       buffers, are in the R21 record.
+     - the grade's clock plan table (hold buffers); ``make
+       grade-own-checks`` (cell mix), to run
+   * - G8
+     - The bench does not run at 833 ps. Its 1 ps precision rounds the half
+       period to 417 ps, so ``clk_core`` runs at 834 ps, as the R20 power
+       check reports. Pixels a cycle do not depend on it, and power reads
+       0.1% low.
+     - low
+     - Plan text corrected (Throughput). The bench is locked and needs no
+       change.
+     - R20 sign-off ``power`` (period check)
+   * - G9
+     - The plan cites the R20 run record by file name, and the record does
+       not exist yet.
+     - low
+     - Fixed. The plan cites *R20: release 2.0 trial and first layout*.
+     - plan; run record
+
+Cases that passed, with the R20 sign-off figures unless a session is named:
+
+- Ports at SS setup and FF hold in ``func``: ``bl_ready`` +30.5 and
+  +104.5 ps, ``bl_*`` inputs +46.3 and +18.5 ps, ``axi_*`` inputs +173.8 and
+  +31.0 ps and outputs +397.6 and +39.6 ps, ``pn_*`` inputs +1,349.9 and
+  +25.9 ps and outputs +1,721.3 and +48.4 ps, ``cfg_*`` inputs +1,815.6 and
+  +16.0 ps and outputs +2,365.0 and +48.6 ps. Setup at FF and hold at SS
+  (R20 FF, R20 SS) have more slack in every class. In scan shift the scan
+  ports read +5,487.8 ps (inputs) and +5,448.8 ps (outputs) of setup at SS
+  and +8.5 and +72.1 ps of hold at FF, and no other port has less than
+  +4,899.3 ps of setup at SS. ``bl_ready`` counts from the ``clk_core``
+  pin with no hold buffer left on the shared segment (clock 127.6 ps at the
+  flop, data at 234.5 ps against 265 ps, R20 SS).
+- Clock trees: ``clk_core`` insertion at most 268.3 ps (``func``) and
+  310.8 ps (shift) at SS in the late view (R20 SS, R20 shift SS), and 253
+  and 293 ps in the grade's clock plan table, which also gives 37 ps of skew
+  outside the groups and a worst tree slew of 53.4 ps at the slow corner and
+  48.9 ps at the fast one. Sign-off reads 28.3 ps of tree slew at TT.
+- Crossings: 348 endpoints bounded at 833 ps, the worst +420.1 ps at SS
+  (a descriptor FIFO entry to ``u_axi_write_master.head_q``, ``clk_core``
+  to ``clk_fab``, R20 SS) against +517.6 ps in R19 at 833 ps. The bound is
+  no longer than any destination period. The reset inputs keep +636.6 ps of
+  recovery at SS, and the worst removal is +19.8 ps in shift at FF
+  (``rst_cfg_n``).
+- The plan's closure without a schedule for the loop and the four
+  register-to-register classes: R20 SS reads +58.4 ps into the loop
+  registers, +40.8 ps register to register (``frame_settings[238]`` to
+  ``lower_product[1][1][0][15]``) and +312.0 ps on the bank read.
+- Power and IR drop, estimates because the SRAM views are typical only:
+  72.66 mW at TT against the plan's 73 mW (macros 55.68 mW, leakage 1.75 mW
+  at 4.07% SLVT against 1.74 mW in R19), and a static drop of 1.57% (VDD)
+  and 1.55% (VSS) at the lane 0 drain regfile against the plan's 1.63%.
+- Throughput: two pixels a cycle at 1.2 GHz are 9.6 GB/s, which needs 35.6
+  bursts of 256 B in flight at 0.95 us. The 48 of ``OUTSTANDING`` carry
+  12.9 GB/s, and the R20 bench read 1.9974 pixels a cycle.

@@ -20,7 +20,7 @@ Ports
    * - ``clk_core``, ``rst_core_n``
      - in
      -
-     - pixel clock domain, 943 ps; reset active low
+     - pixel clock domain, 943 ps (833 ps in release 2.0); reset active low
    * - ``clk_fab``, ``rst_fab_n``
      - in
      -
@@ -424,9 +424,10 @@ acknowledged as usual.
      - at once
    * - 0x07C
      - ID
-     - [31:16] block code 0x5742, [15:8] release 0x01, [7:0] revision:
-       0x03 in release 1.3, so the register reads 0x5742_0103. Releases
-       1.0, 1.1 and 1.2 read 0x5742_0100, as built.
+     - [31:16] block code 0x5742, [15:8] release, [7:0] revision.
+       Releases 1.0, 1.1 and 1.2 read 0x5742_0100, as built, release 1.3
+       reads 0x5742_0103, and release 2.0, the 1.2 GHz grade of release
+       1.3's function, reads 0x5742_0200.
      - 
      - RO
      -

@@ -1,0 +1,245 @@
+Make targets
+============
+
+These tables list the targets that the Makefile and its includes define,
+run as ``make TARGET`` from the top of the repository, by purpose and release.
+
+Test command
+------------
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``ci``                        the test command, which ``.ci/run`` runs: ``ci-unit``,
+                              ``ci-function``, ``eco1-function``, ``spare-function``,
+                              ``eco2-function``, the failure cases ``test-eco-netlist``,
+                              ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
+                              ``test-def-splice`` and ``test-lef-compare``, then ``ci-flow``,
+                              ``ci-early``, ``ci-equivalence`` and ``check-floorplan``
+``ci-unit``                   the unit tests (``tests/unit/run.sh``)
+``ci-function``               the function checks of ``signoff/dipladenia_wb.toml`` (lock, design,
+                              bench, coverage, mutants) in ``build/signoff_ci``
+``ci-flow``                   the layout flow through global and detailed placement, then
+                              ``flow-gate``
+``flow-gate``                 the gate on constraints, macros and supplies of the placed design,
+                              which also writes the placed DEF and netlist
+``ci-early``                  the early sign-off of the placed DEF
+``ci-equivalence``            equivalence of the placed netlist with the RTL
+``check-floorplan``           the floorplan check of the placed DEF against the starting
+                              utilization and the scan chain record
+============================  ====================================================================
+
+Release 1.0
+-----------
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``synth``                     gate netlist, cell count and the SDCs of both modes in
+                              ``build/synth`` (``SYNTH_DIR``)
+``floorplan``                 the flow through floorplan in ``build/flow`` (variant ``base``)
+``place``                     the flow through placement
+``cts``                       the flow through clock tree synthesis
+``route``                     the flow through routing
+``gds``                       the layout to GDS (variant ``base``)
+``eco``                       the last stage: the routed layout repaired again with both modes
+                              timed together (variant ``eco``), which sign-off and the hand-off read
+``signoff-layout``            ``synth``, ``gds`` and ``eco`` in turn
+``signoff-check``             the whole sign-off run of ``signoff/dipladenia_wb.toml``
+``signoff``                   release 1.0 from a clean checkout: ``signoff-layout``, then
+                              ``signoff-check``, ``own-checks``, ``integration-tables``, ``handoff``
+                              and ``handoff-check``, each whatever the others give, failing at the
+                              end with the name of every part that failed
+``equivalence``               ``EQ_NETLIST`` (the synthesized netlist by default) proved equal to
+                              the RTL, also defined under the checker's own name
+                              (``tools/README.rst``)
+``clean-flow``                removes the flow's results, reports, logs and objects
+``FORCE``                     empty target that makes a pattern rule run every time
+============================  ====================================================================
+
+Own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``own-checks``                the four checks below, every one run, failing after them if one did
+``own-cell-mix``              threshold voltages, hold buffers and utilization of the final layout
+``own-clock-plan``            one timer session for each mode at SS and FF, and
+                              ``doc/clock_plan_table.rst`` with the hold buffers by cause
+``own-scan-shift``            scan shift simulation of the final netlist with the kit's cell
+                              models, checked against the chain record
+``own-xprop``                 the RTL from power-up, once for each seed (1 to 4)
+``integration-tables``        ``doc/integration_tables.rst`` from the final layout: pins, supply
+                              straps, clock insertion and scan chains (after ``own-checks``)
+``handoff``                   in ``build/handoff``: GDS, LEF, Liberty and SPEF per corner, netlist,
+                              SDC per mode and corner
+``handoff-check``             the views read back in fresh sessions and held against the block's
+                              timing and the sign-off report, tables in
+                              ``build/handoff/readback.rst``
+============================  ====================================================================
+
+Reports and pictures
+~~~~~~~~~~~~~~~~~~~~
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``place-report``              timing by clock, area and congestion of the placed layout
+``final-report``              the same for the final layout of the variant ``base``
+``eco-report``                the same for the variant ``eco``
+``place-image``               picture of the placed layout among the flow's reports
+``final-image``               ``doc/layout.png`` from the last stage's DEF
+============================  ====================================================================
+
+Failure cases
+~~~~~~~~~~~~~
+
+Each case damages an input and must make its check fail with every fault that it names.
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``test-flow-gate``            the flow gate's cases (``tests/cases/flow_gate``)
+``test-check-floorplan``      the floorplan check's cases (``tests/cases/check_floorplan``)
+``test-handoff-check``        one view damaged in a copy of the hand-off folder for each case,
+                              after a full ``handoff-check``
+``test-own-checks``           the four own-check targets below, every one run
+``test-own-cell-mix``         the cell mix's cases
+``test-own-clock-plan``       the clock plan's cases
+``test-own-scan-shift``       the scan shift simulation's cases
+``test-own-xprop``            the power-up simulation's cases
+``test-integration-tables``   the table generator's cases, one damaged input each
+============================  ====================================================================
+
+Release 1.1
+-----------
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``eco1-sources``              ``eco/*.patch`` applied to a copy of the RTL, testbench and model in
+                              ``build/eco1/src``, with its design description
+``eco1-synth``                the patched RTL's netlist in ``build/eco1/synth``
+``eco1-function``             the function checks of ``signoff/dipladenia_wb_eco1.toml``
+``eco1-layout``               the ECO stage on the release 1.0 database (variant ``eco1``), with
+                              its scan chain record
+``eco1-edits``                the ECO's edit script and cell list from the patched and the start
+                              netlist
+``eco1-scan-record``          release 1.0's scan chain record less the removed flop
+``eco1-signoff-check``        the whole sign-off run of ``signoff/dipladenia_wb_eco1.toml``
+``eco1-own-checks``           the own checks on the ECO's layout, with the patched RTL
+``eco1-integration-tables``   ``doc/integration_tables_eco1.rst``
+``eco1-handoff``              the ECO's hand-off views in ``build/handoff_eco1``
+``eco1-handoff-check``        their read-back, then ``eco1-lef-check``
+``eco1-lef-check``            the ECO's LEF, which must equal release 1.0's
+``eco1-image``                ``doc/layout_eco1.png``
+``eco1``                      release 1.1 from a clean checkout: the release 1.0 database and
+                              views, ``eco1-synth`` and ``eco1-layout``, then sign-off, own checks,
+                              tables, views and read-back, each whatever the others give
+``test-eco-netlist``          the ECO netlist generator's failure cases
+============================  ====================================================================
+
+Release 1.2
+-----------
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``spare-function``            the lock and design checks of ``signoff/dipladenia_wb_spare.toml``
+``spare-place``               the release 1.1 netlist through placement (variant ``spare``), with
+                              the spare groups placed after global placement
+``spare-gds``                 the same layout to GDS
+``spare-last-stage``          the last stage on it (variant ``spare_eco``, which is final)
+``spare-layout``              ``spare-gds`` and ``spare-last-stage``
+``spare-signoff-check``       the whole sign-off run of ``signoff/dipladenia_wb_spare.toml``
+``spare-own-checks``          ``spare-own-block`` and ``spare-check``
+``spare-own-block``           the block's own checks on the revision's layout, with
+                              ``doc/clock_plan_table_spare.rst``
+``spare-check``               the spare cells of the final layout against the record of their
+                              placement and the planned mix of each group
+``spare-integration-tables``  ``doc/integration_tables_spare.rst``
+``spare-handoff``             the revision's hand-off views in ``build/handoff_spare``
+``spare-handoff-check``       their read-back
+``spare-lef-check``           the revision's LEF compared with release 1.0's
+``spare-image``               ``doc/layout_spare.png``
+``spare``                     release 1.2 from a clean checkout: the release 1.0 database and
+                              views, ``eco1-synth`` and ``spare-layout``, then every part above
+                              from ``spare-signoff-check`` on, each whatever the others give
+``test-spare-check``          the spare check's failure cases
+``test-lef-compare``          the LEF comparison's failure cases
+============================  ====================================================================
+
+Release 1.3
+-----------
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``eco2-sources``              ``eco/*.patch`` and ``eco/eco2/*.patch`` applied to a copy in
+                              ``build/eco2``
+``eco2-synth``                the release 1.3 RTL's netlist in ``build/eco2/synth``
+``eco2-function``             the function checks of ``signoff/dipladenia_wb_eco2.toml``
+``eco2-cones``                the changed next-state cones of the release 1.3 netlist against
+                              release 1.2's layout, and the spare map held against them
+``eco2-plan-timing``          pre-route timing of each new path of the spare map at SS and FF in
+                              both modes, beside the path that it replaces
+``eco2-layout``               the metal-only stage on the release 1.2 database (variant ``eco2``):
+                              patch, scratch route, splice and comparison with the start
+``eco2-signoff-check``        the whole sign-off run of ``signoff/dipladenia_wb_eco2.toml``
+``eco2-own-checks``           ``eco2-own-block``, ``eco2-spare-check`` and ``eco2-cones``
+``eco2-own-block``            the block's own checks on the revision's layout, with
+                              ``doc/clock_plan_table_eco2.rst``
+``eco2-spare-check``          the spare check with the used spares of ``eco/eco2/spare_used.txt``
+``eco2-integration-tables``   ``doc/integration_tables_eco2.rst``
+``eco2-handoff``              the revision's hand-off views in ``build/handoff_eco2``
+``eco2-handoff-check``        their read-back
+``eco2-lef-check``            the revision's LEF compared with release 1.0's
+``eco2-image``                ``doc/layout_eco2.png``, with the used spares and the rerouted nets
+``eco2``                      release 1.3 from a clean checkout: the release 1.0 database and
+                              views, the release 1.2 layout, ``eco2-synth`` and ``eco2-layout``,
+                              then every part whatever the others give
+``test-eco-cones``            the cone comparison's failure cases
+``test-def-splice``           the failure cases of the metal-only stage's DEF splice and comparison
+``test-spare-check-used``     the spare check's failure cases with a list of used spares
+============================  ====================================================================
+
+Release 2.0
+-----------
+
+``grade-function`` is not yet among the parts of ``ci``.
+
+============================  ====================================================================
+Target                        Result
+============================  ====================================================================
+``grade-sources``             ``eco/grade/*.patch`` applied after release 1.3's patches, to a copy
+                              in ``build/grade``
+``grade-synth``               the grade's netlist at 833 ps (``constraints/func_1200mhz.sdc``) in
+                              ``build/grade/synth``
+``grade-function``            the function checks of ``signoff/dipladenia_wb_1200mhz.toml``, the
+                              bench running at 833 ps
+``grade-place``               the grade's netlist through placement (variant ``grade``), with the
+                              spare groups after global placement and the grade's clock plan
+``grade-cts``                 the same layout through clock tree synthesis
+``grade-route``               the same layout through routing
+``grade-gds``                 the same layout to GDS
+``grade-last-stage``          the last stage on it (variant ``grade_eco``, which is final)
+``grade-layout``              ``grade-gds`` and ``grade-last-stage``
+``grade-signoff-check``       the whole sign-off run of ``signoff/dipladenia_wb_1200mhz.toml``
+``grade-own-checks``          ``grade-own-block`` and ``grade-spare-check``
+``grade-own-block``           the block's own checks on the grade's layout with its clock plan and
+                              constraints, and ``doc/clock_plan_table_grade.rst``
+``grade-spare-check``         the spare check on the grade's layout and its own spare placement
+``grade-integration-tables``  ``doc/integration_tables_grade.rst``
+``grade-handoff``             the grade's hand-off views at 833 ps in ``build/handoff_grade``
+``grade-handoff-check``       their read-back
+``grade-lef-check``           the grade's LEF compared with release 1.0's
+``grade-image``               ``doc/layout_grade.png``
+``grade``                     release 2.0 from a clean checkout: the release 1.0 database and
+                              views, which give the frozen start and the reference LEF,
+                              ``grade-synth`` and ``grade-layout``, then every part from
+                              ``grade-signoff-check`` on, each whatever the others give
+============================  ====================================================================
