@@ -13,6 +13,20 @@ dipladenia_wb,setup_slack_ns,0.052573
 dipladenia_wb,synth_cells,30475
 dipladenia_wb,timed_endpoints,33466
 dipladenia_wb,wire_length_um,338015
+dipladenia_wb_1200mhz,bench_pixels_per_cycle,1.9974
+dipladenia_wb_1200mhz,cell_area_um2,5924.03
+dipladenia_wb_1200mhz,core_area_um2,31728.4
+dipladenia_wb_1200mhz,die_area_um2,33319.4
+dipladenia_wb_1200mhz,excepted_endpoints,720
+dipladenia_wb_1200mhz,exceptions,14
+dipladenia_wb_1200mhz,hold_slack_ns,0.006546
+dipladenia_wb_1200mhz,max_delays_ns,0.833
+dipladenia_wb_1200mhz,period_ns,0.833
+dipladenia_wb_1200mhz,power_mw,72.6892
+dipladenia_wb_1200mhz,setup_slack_ns,0.032077
+dipladenia_wb_1200mhz,synth_cells,30909
+dipladenia_wb_1200mhz,timed_endpoints,33506
+dipladenia_wb_1200mhz,wire_length_um,351214
 dipladenia_wb_eco1,bench_pixels_per_cycle,1.9977
 dipladenia_wb_eco1,cell_area_um2,5716.54
 dipladenia_wb_eco1,core_area_um2,31728.4
