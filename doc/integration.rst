@@ -237,7 +237,7 @@ resets included, is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
    * - blender
      - ``bl_*``
      - ``clk_core``
-     - 615 ps
+     - 615 ps (543 ps in release 2.0)
      - our ``clk_core`` pin
    * - AXI4 write
      - ``axi_*``
@@ -267,7 +267,8 @@ Blender
 -------
 
 - The blender registers late across the display pipe and leaves us 35% of
-  the ``clk_core`` period (328 ps), counted from our clock pin.
+  the ``clk_core`` period (328 ps, or 290 ps in release 2.0), counted from
+  our clock pin.
 - ``bl_ready`` comes straight from a flop. It falls at most 4 cycles after
   the accepted beat that takes the write buffer below its threshold, and
   the blender's skid of 4 beats is sized to that bound. A beat moves only
@@ -283,7 +284,7 @@ AXI4 write
 - Bursts are 256 bytes or shorter, aligned to 256 bytes, so none crosses
   a 4 KB boundary. W beats follow AW order, and WSTRB is all ones.
 - With the panel off, the block sustains two 32-bpp pixels a cycle
-  (8.48 GB/s) for a write latency of up to 0.95 us from AW to B. A longer
+  (8.48 GB/s, or 9.6 GB/s in release 2.0) for a write latency of up to 0.95 us from AW to B. A longer
   latency holds the blender, or, with the panel live, drops the frame's
   writeback and flags it.
 
@@ -447,6 +448,43 @@ Release 1.3 reconnects two spare cells of release 1.2 in metal
   no NAND2 left, and the farthest standard cell from an unused NAND2 is
   25.9 um away, against the plan's 26 um.
 
+Release 2.0 changes
+-------------------
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.3's function,
+synthesized at 833 ps and laid out anew (*Dipladenia-WB release 2.0 plan*).
+It drops into release 1.0's slot: outline, ports, pin shapes and pin order
+are release 1.0's, and its LEF equals release 1.0's. For the chip:
+
+- ``clk_core`` runs at 833 ps. The blender's budget is 543 ps outside,
+  counted from our ``clk_core`` pin, in place of 615 ps, and every
+  crossing and reset input is bounded by 833 ps. ``clk_fab``, ``clk_pix``,
+  ``clk_cfg`` and ``scan_clk`` and the other port budgets are unchanged.
+- The ID register reads 0x5742_0200 (release 2, revision 0). The function
+  is release 1.3's, so software treats it as release 1.3.
+- Power at TT on the sustained workload rises from 64.8 to about 72.7 mW,
+  of which 44.74 mW is the fixed macro allowance (4.53 mW a bank, 1.70 mW
+  a two-clock macro). The static drop stays under 2% a rail from the same
+  bump feed (below).
+- Hold inside the block keeps at least +6 ps at FF beyond its 10 ps of hold
+  uncertainty in both modes. A chip top that times the block flat may use
+  up to 16 ps of hold uncertainty on ``clk_core`` and ``scan_clk`` before
+  hold inside it fails. The tightest paths are scan shift paths between
+  two trees and the ``scan_in`` ports.
+- Every mask is new, and so are the netlist, SPEF, Liberty, SDC and GDS
+  views, written at 833 ps. Test patterns must be made anew. The chains
+  hold the same 7,408 flops in eight chains, but their order follows the
+  new placement.
+- Spare groups follow the release 1.2 plan at new positions, with every
+  standard cell within 26 um of each spare type.
+
+The grade's pins, supply straps, clock insertion and chains, generated from
+its final layout, follow.
+
+.. include:: integration_tables_grade.rst
+   :start-after: .. integration-tables: supply pins
+   :end-before: .. integration-tables: end
+
 Power
 -----
 
@@ -523,7 +561,17 @@ Known weaknesses
   FF sees them closer to the tree mean than at SS.
 - Hold margin at FF is thin (*Dipladenia-WB*, Targets and results), and the
   port budgets count on a minimum delay of 0 outside. The chip must not
-  deliver an input earlier than that against our clock.
+  deliver an input earlier than that against our clock. In release 2.0 the
+  tightest hold is +6.5 ps in scan shift at ``scan_in[1]``, a port that the
+  layout flow's timing reads about 8 ps better than sign-off.
+- The ready bound is checked on the RTL by an own directed test of the whole
+  block (3 cycles and 3 beats after the crossing in every case, bound 4),
+  which reads the drain's return strobe inside the block. It does not cover
+  the rise of ``bl_ready``, the panel-live rows of the ready table, resets
+  during traffic or clock phase offsets. The locked bench never makes its
+  own ready check fire.
+- The bench of release 2.0 runs ``clk_core`` at 834 ps, because its 1 ps
+  time step rounds the half period.
 - A FRAME_DROPPED raised less than 70 ns before a core reset is lost, and
   so are the flags of frames that ``rst_fab_n`` cuts close to a core reset
   (*Dipladenia-WB interface*, Frames cut by a core reset). Release 1.0 also

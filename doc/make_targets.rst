@@ -12,11 +12,13 @@ Target                        Result
 ============================  ====================================================================
 ``ci``                        the test command, which ``.ci/run`` runs: ``ci-unit``,
                               ``ci-function``, ``eco1-function``, ``spare-function``,
-                              ``eco2-function``, the failure cases ``test-eco-netlist``,
+                              ``eco2-function``, ``grade-function``, the failure cases
+                              ``test-ready-bound``, ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
                               ``test-def-splice`` and ``test-lef-compare``, then ``ci-flow``,
                               ``ci-early``, ``ci-equivalence`` and ``check-floorplan``
-``ci-unit``                   the unit tests (``tests/unit/run.sh``)
+``ci-unit``                   the unit tests (``tests/unit/run.sh``), after ``grade-sources``,
+                              since the ready bound's test reads the grade's sources
 ``ci-function``               the function checks of ``signoff/dipladenia_wb.toml`` (lock, design,
                               bench, coverage, mutants) in ``build/signoff_ci``
 ``ci-flow``                   the layout flow through global and detailed placement, then
@@ -210,8 +212,6 @@ Target                        Result
 Release 2.0
 -----------
 
-``grade-function`` is not yet among the parts of ``ci``.
-
 ============================  ====================================================================
 Target                        Result
 ============================  ====================================================================
@@ -220,14 +220,19 @@ Target                        Result
 ``grade-synth``               the grade's netlist at 833 ps (``constraints/func_1200mhz.sdc``) in
                               ``build/grade/synth``
 ``grade-function``            the function checks of ``signoff/dipladenia_wb_1200mhz.toml``, the
-                              bench running at 833 ps
+                              bench running at 833 ps, which CI runs
+``test-ready-bound``          the failure cases of the ready bound's directed test
+                              (``tests/unit/ready_bound_cases.sh``), which CI runs
 ``grade-place``               the grade's netlist through placement (variant ``grade``), with the
                               spare groups after global placement and the grade's clock plan
 ``grade-cts``                 the same layout through clock tree synthesis
 ``grade-route``               the same layout through routing
 ``grade-gds``                 the same layout to GDS
-``grade-last-stage``          the last stage on it (variant ``grade_eco``, which is final)
+``grade-last-stage``          the last stage on it (variant ``grade_eco``, which is final), with
+                              the hold step for the crossings in scan shift
 ``grade-layout``              ``grade-gds`` and ``grade-last-stage``
+``grade-place-report``        timing by clock, area and congestion of the grade's placed layout
+``grade-final-report``        the same of its final layout
 ``grade-signoff-check``       the whole sign-off run of ``signoff/dipladenia_wb_1200mhz.toml``
 ``grade-own-checks``          ``grade-own-block`` and ``grade-spare-check``
 ``grade-own-block``           the block's own checks on the grade's layout with its clock plan and

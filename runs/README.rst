@@ -37,6 +37,10 @@ R16        release       +34.6   0     +10.0  5         0    5,937    40,030  ``
 R17        metal-only    +34.6   0     +7.5   none      0    5,937    40,030  ``r17_eco2_layout.rst``
 R18        release       +34.6   0     +7.5   none      0    5,937    40,030  ``r18_eco2_clean.rst``
 R19        release       +34.6   0     +7.5   none      0    5,937    40,030  ``r18_eco2_clean.rst``
+R20 first  sign-off      +29.7   0     +10.7  21        0    5,844    38,025  ``r20_grade_layout.rst``
+R20        sign-off      +29.7   0     +10.9  21        0    5,924    38,937  ``r20_grade_layout.rst``
+R21        release       +29.7   0     +10.9  21        0    5,924    38,937  ``r21_grade_clean.rst``
+R22        release       +34.6   0     +7.5   none      0    5,937    40,030  ``r21_grade_clean.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -74,36 +78,60 @@ rows of ``signoff.csv``. R18 and R19 are ``make eco2`` from clean
 checkouts. R18 failed on the LEF's pin order and on the missing record
 rows, and R19 is the release run after both were fixed.
 
+R20 and R21 are release 2.0, the 1.2 GHz speed grade, synthesized at
+833 ps and laid out anew (variants ``grade`` and ``grade_eco``). Their WNS
+and hold are the last stage's own timing over both modes, and their cells
+and area include the 1,116 spares. R20 is the trial and first layout in a
+build that held only the grade, and its final layout, after the hold step
+for the crossings in scan shift, wrote the release 2.0 rows of
+``signoff.csv``. R21 is ``make grade`` from a clean checkout, and R22 is
+``make eco2`` and the release 1.1 layout from another clean checkout of
+the same commit, which rebuilt releases 1.0 to 1.3 (``r21_grade_clean.rst``).
+
 Release figures
 ---------------
 
-The README gives the current release beside the one before it. The
-figures of releases 1.0, 1.1 and 1.2, as the README gave them up to
-release 1.2, are kept here. Release 1.0's figures come from run R10, ``make signoff`` from a clean
-checkout of commit 98972d9, which runs R11 and R16 rebuilt unchanged.
-Release 1.1's come from run R12 and were rebuilt by runs R13 and R16.
-Release 1.2's come from run R16, ``make spare`` and ``make eco1`` from a
-clean checkout of commit d10dd35 (``runs/r16_spare_clean.rst``), whose
-figures equal those of R15, the run that recorded them.
+The README gives release 1.3 beside release 2.0, and the figures of every
+release before 2.0 are kept here. Release 1.0's figures come from run R10,
+``make signoff`` from a clean checkout of commit 98972d9, which runs R11
+and R16 rebuilt unchanged. Release 1.1's come from run R12 and were rebuilt
+by runs R13 and R16. Release 1.2's come from run R16, ``make spare`` and
+``make eco1`` from a clean checkout of commit d10dd35
+(``runs/r16_spare_clean.rst``), whose figures equal those of R15, the run
+that recorded them.
+
+Release 1.3's figures come from run R19, ``make eco2`` from a clean
+checkout of commit 08fbb14 into an empty build folder
+(``runs/r18_eco2_clean.rst``), with commit 340640d, which adds the release
+1.3 rows of ``runs/signoff.csv``, pulled in before the sign-off step.
+
+The hand-off read-back of releases 1.0 to 1.2 was run again on R16's
+layouts with the views written anew (``runs/handoff_views_trace.rst``), and
+its row gives the largest residual that the check held. The ID values of
+releases 1.0 and 1.1 are those of the register table in *Dipladenia-WB
+interface*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 17 18 18 18 5
+   :widths: 20 14 14 14 16 17 5
 
    * - target
      - limit
      - release 1.0
      - release 1.1
      - release 1.2
+     - release 1.3
      - from
    * - ``clk_core`` setup at SS, func (5% OCV, extracted)
      - 943 ps, slack at least 0
      - +52.6 ps
      - +39.7 ps
      - +36.3 ps (``bl_ready`` output), +62.1 ps between registers
+     - +36.3 ps, the same path
      - S
    * - other clocks, setup at SS
      - 1250, 3333, 5000, 10,000 ps
+     - met
      - met
      - met
      - met
@@ -113,9 +141,19 @@ figures equal those of R15, the run that recorded them.
      - +9.9 / +4.3 ps
      - +9.9 / +4.2 ps
      - +9.8 / +7.2 ps
+     - +9.8 / +7.2 ps
      - S
+   * - new paths of the metal-only change
+     - met at SS and FF, both modes
+     - none
+     - none
+     - none
+     - read bits 0 and 1 on ``clk_cfg``: +1,928 ps setup at SS, +80.1 ps
+       hold at FF (the stage's own timing)
+     - D
    * - sustained throughput, 0.95 us write latency
      - at least 1.99 pixels a cycle
+     - 1.9977
      - 1.9977
      - 1.9977
      - 1.9977
@@ -127,23 +165,27 @@ figures equal those of R15, the run that recorded them.
      - unchanged to 1 ps
      - ``clk_core`` 260 / 298, ``clk_fab`` 165 / 287, ``clk_pix``
        139 / 294, ``clk_cfg`` 172 / 291 ps
+     - the same tree, unchanged to 0.1 ps
      - C
    * - skew outside scheduled groups (SS)
      - at most 80 ps
      - 35 ps (``clk_core``), 6 ps or less elsewhere
      - the same
      - 20 ps (``clk_core``), 9 ps or less elsewhere
+     - the same
      - C
    * - scheduled offsets (SS)
      - at most 150 ps, within 20 ps of plan
      - banks 78.3 for 70, blender port flops 129.5 for 140 ps early
      - banks 78.3, ports 129.6
      - banks 76.6, ports 129.1
+     - the same
      - C
    * - clock-pin slew at TT
      - at most 60 ps
      - 28.3 ps
      - 28.3 ps
+     - 26.8 ps
      - 26.8 ps
      - S
    * - clock tree pin slew at SS and FF, both modes
@@ -151,17 +193,20 @@ figures equal those of R15, the run that recorded them.
      - 57.3 ps
      - 57.3 ps
      - 53.1 ps
+     - 53.1 ps
      - C
    * - hold buffers
      - at most 10% of cell area
      - 4.08% (2,928 buffers, 232.6 um2)
      - 4.07% (2,928 and one on a new path)
      - 4.72% (3,662 buffers, 280.3 um2)
+     - the same
      - M
    * - SLVT cells
      - at most 28%
      - 2.7%
      - 2.8%
+     - 1.3%
      - 1.3%
      - M
    * - outline, 3:2 at 54% starting utilization
@@ -169,21 +214,25 @@ figures equal those of R15, the run that recorded them.
      - 223.56 x 149.04 um (33,319 um2), 57.7% final
      - the same outline, 57.7% final
      - the same outline, 58.4% final
+     - the same outline, 58.4% final
      - S, M
    * - static IR drop with macro adders
      - at most 2% a rail
      - VDD 1.39%, VSS 1.37%
      - VDD 1.39%, VSS 1.37%
      - VDD 1.40%, VSS 1.44%
+     - the same
      - S
    * - routing, DRC, LVS
      - none
      - 0 router violations, DRC and LVS clean
      - the same
      - the same
+     - the same
      - S
    * - coverage (lines / branches)
      - at least 90%
+     - 99.7% / 99.8%
      - 99.7% / 99.8%
      - 99.7% / 99.8%
      - 99.7% / 99.8%
@@ -193,17 +242,20 @@ figures equal those of R15, the run that recorded them.
      - 93.3% / 95%
      - 93.3% / 95%
      - 93.3% / 95%
+     - 93.3% / 95%
      - S
    * - cells as placed
      - about 36,000 planned, at most 72,000
      - 36,333
      - 36,482
      - 40,030, of which 1,116 spares
+     - 40,030, of which 2 spares in use and 2 inverters left open
      - S
    * - power at TT on the workload
      - none
      - 64.9 mW
      - 64.9 mW
+     - 64.8 mW
      - 64.8 mW
      - S
    * - scan chains (flops)
@@ -211,6 +263,7 @@ figures equal those of R15, the run that recorded them.
      - 8 chains, 7,398 flops
      - 8 chains, 7,397 flops, 11 flops off chain
      - 8 chains, 7,408 flops
+     - the same chains
      - O
    * - spare cells
      - about 2% of cell area, every region
@@ -218,13 +271,40 @@ figures equal those of R15, the run that recorded them.
      - none
      - 62 groups of 18, 141.9 um2 (2.4%), every standard cell within
        24.2 um of each type (bound 26 um)
+     - 2 NAND2 of ``spare53`` used, the unused reserve within 25.9 um
+       of every standard cell
      - P
+   * - metal-only change against release 1.2
+     - no cell added, removed, moved or resized; base layers, M5 to M9,
+       placement and clock tree kept
+     - none
+     - none
+     - none
+     - 0 cells added, removed, moved or resized, 8 nets rerouted (at most
+       8), six masks (V1, M2, V2, M3, V3, M4)
+     - S, D
    * - ports, pins, pin order, outline against release 1.0
      - unchanged
      - none
      - unchanged (also placement and clock tree)
      - unchanged, LEF equal
+     - unchanged, LEF equal
      - S, L
+   * - hand-off views read back
+     - within 4 ps optimistic, 10 ps pessimistic
+     - pass, 4.30 ps held
+     - pass, 4.29 ps held
+     - pass, 7.12 ps held
+     - pass, 7.12 ps held, as release 1.2
+     - H
+   * - ID register
+     - tells the releases apart
+     - 0x5742_0100
+     - 0x5742_0100
+     - 0x5742_0100
+     - 0x5742_0103
+     - B
 
 From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix, O
-own scan shift simulation, P spare check, L LEF comparison.
+own scan shift simulation, P spare check, L LEF comparison, H hand-off
+read-back, D DEF comparison of the metal-only stage.
