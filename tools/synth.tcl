@@ -25,6 +25,13 @@ flow_source $platform/setRC.tcl
 # Paths between registers get 5% more than the SDC's own derate, as a margin for what layout adds.
 set_layout_estimate -figures {derate 0.05}
 
+# UNIT NAMES
+# Kept modules give every cell its unit's instance path, and optimisation still crosses their borders.
+set unit_names [expr {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)}]
+if {$unit_names} {
+  set_keep_hierarchy -all -across
+}
+
 # DESIGN
 set include_options {}
 foreach folder $::env(SYNTH_INCLUDES) {
@@ -60,4 +67,8 @@ foreach clock [all_clocks] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-write_netlist $out/$top.v
+if {$unit_names} {
+  write_netlist -flat -paths $out/$top.v
+} else {
+  write_netlist $out/$top.v
+}

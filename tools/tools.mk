@@ -24,6 +24,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 # The functional mode's constraints, which also set the synthesis clock; a
 # speed grade passes its own.
 SYNTH_FUNC_SDC ?= constraints/func.sdc
+# 1 keeps each unit's instance path in the names of its cells.
+SYNTH_UNIT_NAMES ?= 0
 
 # LVT comes first and gives the flops and clock cells; SLVT serves late paths.
 SYNTH_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -44,7 +46,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_FUNC_SDC) constraints/common.tcl $(wil
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACROS="$(SYNTH_MACROS)" \
-	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_SDC=$(SYNTH_FUNC_SDC) \
+	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_SDC=$(SYNTH_FUNC_SDC) SYNTH_UNIT_NAMES=$(SYNTH_UNIT_NAMES) \
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
