@@ -743,3 +743,42 @@ grade:
 	$(call own_run_all,$(GRADE_PARTS),make grade)
 
 -include flow/grade.mk
+
+# RELEASE 2.1 POWER RECOVERY
+# Release 2.0's function at 833 ps with register clock gating: a fourth set of
+# patches (eco/lowpower/: clock gates on the flops that hold most cycles, and
+# the ID) goes on after release 2.0's. Synthesis keeps each unit's instance
+# path in the cell names, and the layout is new at release 1.0's outline and
+# pins (flow/lowpower.mk).
+LOWPOWER_DIR      = build/lowpower
+LOWPOWER_SRC      = $(LOWPOWER_DIR)/src
+LOWPOWER_PATCHES  = $(GRADE_PATCHES) $(sort $(wildcard eco/lowpower/*.patch))
+LOWPOWER_DESIGN   = $(LOWPOWER_DIR)/design.json
+LOWPOWER_NETLIST ?= $(LOWPOWER_DIR)/synth/$(DESIGN).v
+LOWPOWER_FILES    = python3 -c 'import json; print(" ".join(json.load(open("$(LOWPOWER_DESIGN)"))["files"]))'
+
+.PHONY: lowpower-sources lowpower-synth lowpower-function
+
+lowpower-sources: $(LOWPOWER_DESIGN)
+
+$(LOWPOWER_DESIGN): $(LOWPOWER_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
+	rm -rf $(LOWPOWER_SRC).new
+	mkdir -p $(LOWPOWER_SRC).new $(LOWPOWER_SRC)
+	cp -r rtl tb model models design.json $(LOWPOWER_SRC).new/
+	for patch in $(LOWPOWER_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(LOWPOWER_SRC).new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(LOWPOWER_SRC).new/ $(LOWPOWER_SRC)/
+	rm -rf $(LOWPOWER_SRC).new
+	python3 scripts/eco_design.py $(LOWPOWER_SRC)/design.json $(LOWPOWER_SRC) > $@.partial
+	mv $@.partial $@
+
+lowpower-synth: $(LOWPOWER_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LOWPOWER_DIR)/synth SYNTH_FILES="$$($(LOWPOWER_FILES))" \
+	  SYNTH_FUNC_SDC=$(GRADE_SDC) SYNTH_UNIT_NAMES=1 NETLIST=$(LOWPOWER_NETLIST)
+
+# The function checks of release 2.1's configuration, which CI runs.
+lowpower-function: $(LOWPOWER_DESIGN)
+	signoff run signoff/$(DESIGN)_lowpower.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lowpower_function
+
+-include flow/lowpower.mk

@@ -26,12 +26,58 @@ foreach clock {clk_core clk_fab clk_pix clk_cfg} {
   }
 }
 
+# REGISTER CLOCK GATES
+# The tree builder gives a net behind a clock gate a tree only when the net is
+# listed, so each gate that drives flops adds its output net to its clock's
+# list. The gates in front of the macros drive one pin each and stay unlisted.
+proc clock_of_gate {gate roots} {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    dict for {clock root} $roots {
+      if {$net eq $root} {
+        return $clock
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock tree: clock gate [$gate getName] is reached from no clock_mux"
+}
+
+set gated_nets [dict create clk_core {} clk_fab {} clk_pix {} clk_cfg {}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set flops 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0} {
+    dict lappend gated_nets [clock_of_gate $inst $roots] [$gated getName]
+  }
+}
+dict for {clock nets} $gated_nets {
+  puts "clock tree: $clock has [llength $nets] register clock gates"
+}
+
 # The clk_fab, clk_pix and clk_cfg trees use LVT buffers. The flow's own
 # step then builds the clk_core tree in SLVT buffers, which keeps its
 # insertion delay within the blender's output budget.
 set lvt_roots {}
 foreach clock {clk_fab clk_pix clk_cfg} {
-  lappend lvt_roots [[dict get $roots $clock] getName]
+  lappend lvt_roots [[dict get $roots $clock] getName] {*}[dict get $gated_nets $clock]
 }
 # Options that only the flow's tool knows come from CTS_TOOL_ARGS.
 set tool_args {}
@@ -40,5 +86,5 @@ if {[info exists ::env(CTS_TOOL_ARGS)]} {
 }
 clock_tree_synthesis -clk_nets $lvt_roots -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable -repair_clock_nets {*}$tool_args
-set ::env(CTS_ARGS) [list -clk_nets [[dict get $roots clk_core] getName] \
+set ::env(CTS_ARGS) [list -clk_nets [list [[dict get $roots clk_core] getName] {*}[dict get $gated_nets clk_core]] \
   -buf_list $::env(CTS_CORE_BUF_LIST) -sink_clustering_enable -repair_clock_nets {*}$tool_args]
