@@ -2,6 +2,7 @@ import collections
 import datetime
 import os
 import re
+import sys
 
 import pya
 
@@ -12,6 +13,13 @@ width_px = int(globals().get("width", "1100"))
 title = globals().get("title", "layout")
 if not def_path or not png_path or not lef_paths:
     raise RuntimeError("layout image: give -rd def_file=, -rd png_file= and -rd lefs=")
+
+# With -rd attribute=connectivity the layout's buffers and the unnamed cells
+# take a unit by the rule of scripts/power_table.py.
+attribute = globals().get("attribute", "")
+if attribute not in ("", "connectivity"):
+    raise RuntimeError("layout image: -rd attribute= takes only connectivity")
+by_connectivity = attribute == "connectivity"
 
 # A metal-only revision marks the spares it uses and the nets it reroutes.
 def read_names(path):
@@ -46,7 +54,15 @@ for lef_path in lef_paths:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "class": ""}
+                masters[name] = {"size": None, "class": "", "pins": {}}
+                pin = None
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = {"DIRECTION": "", "USE": "SIGNAL"}
+            elif name and pin and words[0] in ("DIRECTION", "USE"):
+                masters[name]["pins"][pin][words[0]] = words[1]
+            elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                pin = None
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS":
@@ -66,11 +82,14 @@ die = None
 components = {}  # name: (master, x, y, orient)
 pins = []        # (name, layer, x, y)
 nets = []        # instance names on each net
+net_pins = []    # [net, clock use, (instance, pin) members] of each net
+port_direction = {}
 
 section = None
 statement = ""
 members = None
 collecting = False
+pin_collecting = False
 routing = False
 marked_routes = []  # DEF text of each marked net
 with open(def_path) as design:
@@ -89,6 +108,18 @@ with open(def_path) as design:
         if stripped.startswith("END " + section):
             section = None
             continue
+
+        # Pins of every net, for the option
+        if section == "NETS" and by_connectivity:
+            if stripped.startswith("- "):
+                net_pins.append([stripped.split()[1], False, []])
+                pin_collecting = True
+            if pin_collecting:
+                head, plus, _rest = stripped.partition("+")
+                net_pins[-1][2].extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+                pin_collecting = not plus and not head.rstrip().endswith(";")
+            if "USE CLOCK" in stripped:
+                net_pins[-1][1] = True
 
         # Net connections come before the first '+', and the routing after it is skipped
         # but for the marked nets.
@@ -118,6 +149,8 @@ with open(def_path) as design:
         statement = ""
         if words[0] != "-":
             continue
+        if section == "PINS" and "DIRECTION" in words:
+            port_direction[words[1]] = words[words.index("DIRECTION") + 1]
         place = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")), None)
         if place is None:
             continue
@@ -209,6 +242,29 @@ for name, group in group_of.items():
         group_of[name] = unit_of.get(name, "unattributed logic")
         inferred += name in unit_of
 
+# Under the option only the clock tree and the spares keep a group of their
+# own, and every other standard cell takes the unit that its name or its
+# connections give.
+if by_connectivity:
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+    import power_table
+
+    netlist = power_table.Netlist()
+    for name, (master, *_place) in components.items():
+        netlist.add_cell(name, master, "block" if name in macros else "physical" if physical_only(master) else "cell")
+    for net, clock_use, members in net_pins:
+        for instance, pin in members:
+            if instance == "PIN":
+                netlist.add_port(pin, port_direction.get(pin, ""), net, clock_use)
+            elif instance in components:
+                lef_pin = masters[components[instance][0]]["pins"].get(pin, {"DIRECTION": "", "USE": ""})
+                netlist.add_pin(instance, pin, lef_pin["DIRECTION"], net, lef_pin["USE"] == "CLOCK")
+    units, how = power_table.attribute_units(netlist, power_table.ClockTrace(netlist))
+    other_groups = {"clock tree": "clock tree", "spare": "spare cells", "unattributed": "unattributed logic"}
+    for name in group_of:
+        group_of[name] = units[name] if how[name] in ("name", "connectivity") else other_groups[how[name]]
+    attribution = collections.Counter(how[name] for name in group_of)
+
 # COLOURS
 # The twelve units with the most named cells get a colour each, the others
 # share one. Named cells change little from placement to the final layout,
@@ -224,6 +280,7 @@ group_colours = {
     "scan stitching": "#00a0a0",
     "spare cells": "#00ff00",
     "other cells": "#d0d0d0",
+    "top-level logic": "#8b0000",
     "unattributed logic": "#d0d0d0",
 }
 named = collections.Counter(group for name, group in group_of.items() if name.startswith("u_"))
@@ -447,7 +504,9 @@ paragraphs = [
     "%s of %s (%s, written %s)." % (title.capitalize(), design_name, run, written),
     ("Routing is drawn only for the rerouted nets, 1 um wide." if marked_segments else "Routing is not drawn.")
     + " Cell counts leave out fill, decap and taps.",
-    "Unnamed synthesized logic takes the unit of the cells it connects to.",
+    "Unnamed logic and the layout's buffers take the unit of the cells they drive, or else of the cells "
+    "that drive them, and logic that reaches only ports is top-level logic."
+    if by_connectivity else "Unnamed synthesized logic takes the unit of the cells it connects to.",
 ]
 caption_height = 3.0 * um
 lines = []
@@ -492,8 +551,14 @@ height_px = int(round(width_px * area.height() / area.width()))
 view.save_image_with_options(png_path, width_px, height_px, 0, 2, 0.25, area.to_dtype(layout.dbu), False)
 
 print("layout image: %s, %d cells, %d macros, %d ports" % (def_path, len(group_of), len(macros), len(pins)))
-print("layout image: %d of %d unnamed cells placed in a unit through their nets"
-      % (inferred, inferred + counts["unattributed logic"]))
+if by_connectivity:
+    print("layout image: %d standard cells, %d by name, %d by connectivity, %d unattributed, "
+          "%d in the clock tree, %d spare cells" % (len(group_of), attribution["name"], attribution["connectivity"],
+                                                     attribution["unattributed"], attribution["clock tree"],
+                                                     attribution["spare"]))
+else:
+    print("layout image: %d of %d unnamed cells placed in a unit through their nets"
+          % (inferred, inferred + counts["unattributed logic"]))
 for group in groups:
     print("  %-24s %6d" % (group, counts[group]))
 if small_units:
