@@ -252,7 +252,7 @@ IMAGE_VIEWER ?= klayout
 IMAGE_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 layout_image = @mkdir -p $(LOGS) $(dir $(2)); \
   QT_QPA_PLATFORM=offscreen $(IMAGE_VIEWER) -zz -rd def_file=$(1) -rd png_file=$(2) -rd title="$(3)" \
-    -rd lefs="$(IMAGE_LEFS)" $(if $(5),-rd mark_cells=$(5)) $(if $(6),-rd mark_nets=$(6)) \
+    -rd lefs="$(IMAGE_LEFS)" $(if $(5),-rd mark_cells=$(5)) $(if $(6),-rd mark_nets=$(6)) $(if $(7),-rd attribute=$(7)) \
     -r $(abspath flow/layout_image.py) > $(LOGS)/$(4).log 2>&1; \
   status=$$?; cat $(LOGS)/$(4).log; exit $$status
 
@@ -782,3 +782,75 @@ lowpower-function: $(LOWPOWER_DESIGN)
 	signoff run signoff/$(DESIGN)_lowpower.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lowpower_function
 
 -include flow/lowpower.mk
+
+# Release 2.1 parts: the sign-off configuration, the own checks of the block
+# on release 2.1's layout with its clock plan and constraints, the spare
+# check, the tables (clock plan, integration, power with clock gating), the
+# hand-off views at 833 ps and their read-back, the LEF comparison with
+# release 1.0 and the picture with its cells attributed to their units.
+LOWPOWER_HANDOFF  = build/handoff_lowpower
+LOWPOWER_OWN_DIR  = build/own_lowpower
+LOWPOWER_OWN_ARGS = OWN_VARIANT=$(LOWPOWER_ECO_VARIANT) OWN_DIR=$(LOWPOWER_OWN_DIR) OWN_REPORTS=$(LOWPOWER_REPORTS) \
+  OWN_LOGS="$(LOWPOWER_LOGS) $(LOWPOWER_ECO_LOGS)" SCAN_SHIFT_CHAINS=$(LOWPOWER_REPORTS)/scan_chains.txt \
+  CLOCK_PLAN_TABLE=doc/clock_plan_table_lowpower.rst CLOCK_PLAN_SCHEDULE=$(LOWPOWER_CLOCK_PLAN) \
+  CLOCK_PLAN_FUNC_SDC=$(GRADE_SDC)
+LOWPOWER_HANDOFF_ARGS = HANDOFF_VARIANT=$(LOWPOWER_ECO_VARIANT) HANDOFF_DIR=$(LOWPOWER_HANDOFF) \
+  FLOW_SDC=$(LOWPOWER_FLOW_SDC) SHIFT_SDC=$(LOWPOWER_SHIFT_SDC) NETLIST=$(LOWPOWER_NETLIST)
+
+.PHONY: lowpower lowpower-signoff-check lowpower-own-checks lowpower-own-block lowpower-spare-check \
+        lowpower-integration-tables lowpower-handoff lowpower-handoff-check lowpower-lef-check lowpower-image \
+        lowpower-power-tables
+
+lowpower-signoff-check:
+	signoff run signoff/$(DESIGN)_lowpower.toml -v
+
+lowpower-own-checks: $(LOWPOWER_DESIGN)
+	$(call own_run_all,lowpower-own-block lowpower-spare-check,lowpower own checks)
+
+lowpower-own-block:
+	$(MAKE) --no-print-directory own-checks $(LOWPOWER_OWN_ARGS) OWN_RTL="$$($(LOWPOWER_FILES))"
+
+lowpower-spare-check:
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(LOWPOWER_ECO_RESULTS)/6_final.def \
+	  SPARE_CHECK_SITES=$(LOWPOWER_REPORTS)/spare_sites.txt SPARE_CHECK_OUT=$(LOWPOWER_OWN_DIR)/spare_check.txt
+
+lowpower-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(LOWPOWER_OWN_ARGS) INTEGRATION_REPORTS=$(LOWPOWER_REPORTS) \
+	  INTEGRATION_TABLES=doc/integration_tables_lowpower.rst
+
+lowpower-handoff:
+	$(MAKE) --no-print-directory handoff $(LOWPOWER_HANDOFF_ARGS)
+
+lowpower-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(LOWPOWER_HANDOFF_ARGS) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_lowpower/report.json
+
+lowpower-lef-check:
+	python3 scripts/lef_compare.py --reference $(HANDOFF_DIR)/$(DESIGN).lef --revision $(LOWPOWER_HANDOFF)/$(DESIGN).lef
+
+# Release 2.0's power tables come from its sign-off run, and release 2.1's
+# from its own, with the clock gating table.
+lowpower-power-tables:
+	$(MAKE) --no-print-directory power-table-grade
+	$(MAKE) --no-print-directory power-table-lowpower
+
+# The README's picture of release 2.1 (doc/layout_lowpower.png), with the
+# layout's buffers and unnamed cells drawn in their units.
+lowpower-image:
+	$(call layout_image,$(LOWPOWER_ECO_RESULTS)/6_final.def,$(abspath doc/layout_lowpower.png),release 2.1 layout,7_7_lowpower_image,,,connectivity)
+
+# Release 2.1 from a clean checkout: the release 1.0 database and views
+# (whose final DEF is the frozen start and whose LEF the reference), the four
+# sets of patches, the synthesis with unit names and release 2.1's layout,
+# then every part whatever the others give.
+LOWPOWER_PARTS = lowpower-signoff-check lowpower-own-checks lowpower-integration-tables lowpower-handoff \
+  lowpower-handoff-check lowpower-lef-check lowpower-image
+lowpower:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory lowpower-synth
+	$(MAKE) --no-print-directory lowpower-layout
+	$(call own_run_all,$(LOWPOWER_PARTS),make lowpower)
+
+-include scripts/power_table.mk
+-include tests/lockstep/lockstep.mk

@@ -5,7 +5,7 @@
 # stage runs on it as the variant grade_eco, which is final.
 LOWPOWER_FLOW_SDC    ?= $(LOWPOWER_DIR)/synth/$(DESIGN).sdc
 LOWPOWER_SHIFT_SDC   ?= $(LOWPOWER_DIR)/synth/$(DESIGN)_shift.sdc
-LOWPOWER_CLOCK_PLAN   = flow/clock_plan_1200mhz.tcl
+LOWPOWER_CLOCK_PLAN   = flow/clock_plan_lowpower.tcl
 # The last stage repairs hold to 12 ps, as in release 1.2. On the grade's
 # first layout, 15 ps took 2,241 more hold buffers and 20 ps 5,093 more, and
 # 15 ps moved the worst hold at FF in scan shift at sign-off only from +2.9

@@ -221,8 +221,16 @@ proc mean {values} {
 
 set result [open $::env(CLOCK_PLAN_OUT).partial w]
 puts $result "run $mode $corner"
+# A plan may give a group's offset at the fast corner as well, with its own
+# tolerance. The fast corner is then judged against that figure.
+proc expected_offset {entry corner} {
+  if {$corner eq "fast" && [dict exists $entry fast_offset]} {
+    return [dict get $entry fast_offset]
+  }
+  return [dict get $entry offset]
+}
 dict for {label entry} $clock_plan {
-  puts $result "plan $label offset [dict get $entry offset]"
+  puts $result "plan $label offset [expected_offset $entry $corner]"
 }
 set groups_seen [dict create]
 set pins_of_tree [dict create]
@@ -285,17 +293,23 @@ foreach clock $functional_clocks {
   # They are planned at the slow corner, so the fast corner only reports them.
   dict for {label arrivals} $group_arrivals {
     dict set groups_seen $label 1
-    set planned [dict get $clock_plan $label offset]
+    set entry [dict get $clock_plan $label]
+    set planned [expected_offset $entry $corner]
     set achieved [expr {$domain_mean - [mean $arrivals]}]
     set difference [expr {$achieved - $planned}]
-    set judged [expr {$corner eq "slow"}]
-    set within [expr {abs($difference) <= $offset_tolerance}]
+    set judged [expr {$corner eq "slow" || [dict exists $entry fast_offset]}]
+    set tolerance $offset_tolerance
+    if {$corner eq "fast" && [dict exists $entry fast_tolerance]} {
+      set tolerance [dict get $entry fast_tolerance]
+    }
+    set within [expr {abs($difference) <= $tolerance}]
     puts $result [format "group %s clock %s pins %d latency %.1f planned %.1f achieved %.1f judged %d within %d" \
       $label $clock [llength $arrivals] [mean $arrivals] $planned $achieved $judged $within]
     puts [format "clock plan: %s %s %s planned %.1f ps early, achieved %.1f ps (%+.1f)" \
       $mode $corner $label $planned $achieved $difference]
     if {$judged && !$within} {
-      fault [format "%s is %.1f ps early, %+.1f ps from its planned %.1f ps" $label $achieved $difference $planned]
+      fault [format "%s is %.1f ps early at the %s corner, %+.1f ps from its planned %.1f ps" \
+        $label $achieved $corner $difference $planned]
     }
     if {[dict get $member_count $label] != [llength $arrivals]} {
       fault "$label has [dict get $member_count $label] recorded sinks, [llength $arrivals] of them on the $clock tree"

@@ -190,9 +190,25 @@ foreach clock {clk_core clk_fab clk_pix clk_cfg} {
 append text [list_table "Insertion and skew" \
   {clock mode corner "insertion min / mean / max (ps)" "skew outside groups (ps)" "clock pins"} $rows]
 
+set fast_judged 0
+foreach run $runs {
+  if {[dict get $run corner] eq "fast" && [dict exists $run groups]} {
+    dict for {label group} [dict get $run groups] {
+      if {[dict get $group judged]} {
+        set fast_judged 1
+      }
+    }
+  }
+}
 append text "Offsets count from the mean over the other flops of the domain. They are\n"
-append text "judged at the slow corner, where they are planned, and the fast corner is\n"
-append text "shown for hold.\n\n"
+if {$fast_judged} {
+  append text "planned at the slow corner and held there to 20 ps. At the fast corner\n"
+  append text "every tree delay shrinks, and each group is judged against the offset\n"
+  append text "and tolerance that the plan gives for that corner.\n\n"
+} else {
+  append text "judged at the slow corner, where they are planned, and the fast corner is\n"
+  append text "shown for hold.\n\n"
+}
 set rows {}
 set unscheduled {}
 dict for {label first_plan} [dict get [lindex $runs 0] plans] {
@@ -220,8 +236,8 @@ dict for {label first_plan} [dict get [lindex $runs 0] plans] {
   }
 }
 append text [list_table "Scheduled offsets" \
-  {group "planned (ps early)" mode corner "group insertion (ps)" "achieved (ps early)" "difference (ps)"
-    "within 20 ps"} $rows]
+  [list group "planned (ps early)" mode corner "group insertion (ps)" "achieved (ps early)" "difference (ps)" \
+    [expr {$fast_judged ? "within tolerance" : "within 20 ps"}]] $rows]
 if {[llength $unscheduled] > 0} {
   append text "Planned at 0 ps and left on the main tree: [join $unscheduled {, }].\n\n"
 }

@@ -122,12 +122,16 @@ test-own-cell-mix:
 	  $(call own_expect,$$file,$$log); \
 	done
 
+# A case whose name begins with fast_ runs at the fast corner.
+clock_plan_case_run = $(CLOCK_PLAN_DIR)/cases/$(1)/func_$(if $(filter fast_%,$(1)),fast,slow)
+
 test-own-clock-plan:
 	@test -n "$(CLOCK_PLAN_CASES)"
 	@$(MAKE) --no-print-directory -j$(OWN_THREADS) $(OWN_DIR)/cell_mix.txt \
-	  $(foreach case,$(CLOCK_PLAN_CASES),$(CLOCK_PLAN_DIR)/cases/$(basename $(notdir $(case)))/func_slow.txt)
+	  $(foreach case,$(CLOCK_PLAN_CASES),$(call clock_plan_case_run,$(basename $(notdir $(case)))).txt)
 	@for case in $(CLOCK_PLAN_CASES); do \
-	  run=$(CLOCK_PLAN_DIR)/cases/$$(basename $$case .tcl)/func_slow; \
+	  name=$$(basename $$case .tcl); \
+	  run=$(CLOCK_PLAN_DIR)/cases/$$name/func_$$(case $$name in fast_*) echo fast;; *) echo slow;; esac); \
 	  if tclsh scripts/clock_plan_table.tcl $$run.rst $(OWN_DIR)/cell_mix.txt $(OWN_DEF) $$run.txt >> $$run.log 2>&1; then \
 	    echo "NOT CAUGHT: $$case passed"; exit 1; \
 	  fi; \
