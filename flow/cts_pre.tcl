@@ -77,14 +77,40 @@ dict for {clock nets} $gated_nets {
 # insertion delay within the blender's output budget.
 set lvt_roots {}
 foreach clock {clk_fab clk_pix clk_cfg} {
-  lappend lvt_roots [[dict get $roots $clock] getName] {*}[dict get $gated_nets $clock]
+  lappend lvt_roots [[dict get $roots $clock] getName]
 }
 # Options that only the flow's tool knows come from CTS_TOOL_ARGS.
 set tool_args {}
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   set tool_args $::env(CTS_TOOL_ARGS)
 }
+# GATED TREES
+# Each register clock gate is sized up to drive its own tree, in its
+# domain's tree cells, and the trees behind the gates are built before the
+# root trees. A root tree is then balanced against the time behind each gate,
+# which it takes as the gate's insertion delay. Built in the same call, the
+# gated flops came out 95 ps after the others.
+dict for {clock nets} $gated_nets {
+  if {[llength $nets] == 0} {
+    continue
+  }
+  set flavor [expr {$clock eq "clk_core" ? "SL" : "L"}]
+  set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flavor]
+  if {$gate_master eq "NULL"} {
+    error "clock tree: no ICGx5_ASAP7_75t_$flavor in the libraries"
+  }
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster $gate_master
+      }
+    }
+  }
+  set buffers [expr {$clock eq "clk_core" ? $::env(CTS_CORE_BUF_LIST) : $::env(CTS_BUF_LIST)}]
+  clock_tree_synthesis -clk_nets $nets -buf_list $buffers -sink_clustering_enable -repair_clock_nets {*}$tool_args
+}
+
 clock_tree_synthesis -clk_nets $lvt_roots -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable -repair_clock_nets {*}$tool_args
-set ::env(CTS_ARGS) [list -clk_nets [list [[dict get $roots clk_core] getName] {*}[dict get $gated_nets clk_core]] \
+set ::env(CTS_ARGS) [list -clk_nets [[dict get $roots clk_core] getName] \
   -buf_list $::env(CTS_CORE_BUF_LIST) -sink_clustering_enable -repair_clock_nets {*}$tool_args]
