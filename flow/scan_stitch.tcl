@@ -21,15 +21,17 @@ proc output_nets {inst} {
 # Walk each functional clock forward through buffers, the clock muxes and
 # the clock gates' CLK to GCLK arcs, down to register clock pins.
 set domain_of [dict create]
+set gate_of [dict create]
 foreach clock $functional_clocks {
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "scan stitch: clock port $clock drives nothing"
   }
-  set queue [list [$port getNet]]
+  set queue [list [list [$port getNet] ""]]
   set seen [dict create]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net gate
     if {[dict exists $seen [$net getName]]} {
       continue
     }
@@ -46,7 +48,9 @@ foreach clock $functional_clocks {
         continue
       } elseif {[string match ICG* $master_name]} {
         if {$pin eq "CLK"} {
-          lappend queue {*}[output_nets $inst]
+          foreach output [output_nets $inst] {
+            lappend queue [list $output [$inst getName]]
+          }
         }
       } elseif {[is_register $master_name]} {
         if {$pin eq "CLK"} {
@@ -55,9 +59,14 @@ foreach clock $functional_clocks {
             error "scan stitch: $name is clocked by both [dict get $domain_of $name] and $clock"
           }
           dict set domain_of $name $clock
+          if {$gate ne ""} {
+            dict set gate_of $name $gate
+          }
         }
       } else {
-        lappend queue {*}[output_nets $inst]
+        foreach output [output_nets $inst] {
+          lappend queue [list $output $gate]
+        }
       }
     }
   }
@@ -170,6 +179,35 @@ proc serpentine {insts band} {
     lappend ordered [lindex $entry 0]
   }
   return $ordered
+}
+
+# The flops behind one register clock gate follow each other in the chain,
+# where the first of them stands in the serpentine. A chain then changes clock
+# branch about once a gate, and each change is a hold path in scan shift
+# between two subtrees.
+proc by_gate {ordered gate_of} {
+  set members [dict create]
+  foreach inst $ordered {
+    set name [$inst getName]
+    if {[dict exists $gate_of $name]} {
+      dict lappend members [dict get $gate_of $name] $inst
+    }
+  }
+  set grouped {}
+  set placed [dict create]
+  foreach inst $ordered {
+    set name [$inst getName]
+    if {![dict exists $gate_of $name]} {
+      lappend grouped $inst
+      continue
+    }
+    set gate [dict get $gate_of $name]
+    if {![dict exists $placed $gate]} {
+      dict set placed $gate 1
+      lappend grouped {*}[dict get $members $gate]
+    }
+  }
+  return $grouped
 }
 
 # STITCH
@@ -339,7 +377,7 @@ foreach clock $functional_clocks {
   if {$chains == 0} {
     continue
   }
-  set ordered [serpentine [dict get $flops_of $clock] $band]
+  set ordered [by_gate [serpentine [dict get $flops_of $clock] $band] $gate_of]
   set count [llength $ordered]
   for {set part 0} {$part < $chains} {incr part} {
     set first [expr {$part * $count / $chains}]
