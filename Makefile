@@ -306,7 +306,8 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function test-ready-bound test-eco-netlist test-spare-check test-spare-check-used \
+ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function test-ready-bound \
+  test-ready-bound-lowpower test-lockstep test-lockstep-cases test-gated-storage test-power-table test-eco-netlist test-spare-check test-spare-check-used \
   test-eco-cones test-def-splice test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
@@ -776,6 +777,12 @@ $(LOWPOWER_DESIGN): $(LOWPOWER_PATCHES) $(ECO1_LOCKED) scripts/eco_design.py
 lowpower-synth: $(LOWPOWER_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LOWPOWER_DIR)/synth SYNTH_FILES="$$($(LOWPOWER_FILES))" \
 	  SYNTH_FUNC_SDC=$(GRADE_SDC) SYNTH_UNIT_NAMES=1 NETLIST=$(LOWPOWER_NETLIST)
+
+# Every bit of every gated entry of the descriptor FIFO and of a queue holds
+# both values through its gate, with failure cases, which CI runs.
+.PHONY: test-gated-storage
+test-gated-storage: $(LOWPOWER_DESIGN)
+	sh tests/unit/gated_storage.sh
 
 # The function checks of release 2.1's configuration, which CI runs.
 lowpower-function: $(LOWPOWER_DESIGN)

@@ -248,3 +248,52 @@ Target                        Result
                               ``grade-synth`` and ``grade-layout``, then every part from
                               ``grade-signoff-check`` on, each whatever the others give
 ============================  ====================================================================
+
+Release 2.1
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``lowpower-sources``              ``eco/lowpower/*.patch`` applied after release 2.0's patches, to
+                                  a copy in ``build/lowpower``
+``lowpower-synth``                release 2.1's netlist at 833 ps with each cell's unit path in
+                                  its name, in ``build/lowpower/synth``
+``lowpower-function``             the function checks of ``signoff/dipladenia_wb_lowpower.toml``,
+                                  which CI runs
+``test-lockstep``                 the locked bench's runs with release 2.0's and release 2.1's
+                                  RTL side by side, every output compared in every cycle, which
+                                  CI runs
+``test-lockstep-cases``           the lockstep bench's failure cases, which CI runs
+``test-gated-storage``            every bit of every gated descriptor FIFO and queue entry through
+                                  its gate, with failure cases, which CI runs
+``test-ready-bound-lowpower``     the ready bound's test and its failure cases on release 2.1's
+                                  RTL, which CI runs
+``test-ready-bound-netlist``      the ready bound's test on release 2.1's final netlist
+``lowpower-place``                release 2.1's netlist through placement (variant ``lowpower``)
+``lowpower-cts``                  the same layout through clock tree synthesis
+``lowpower-route``                the same layout through routing
+``lowpower-gds``                  the same layout to GDS
+``lowpower-last-stage``           the last stage on it (variant ``lowpower_eco``, which is final)
+``lowpower-layout``               ``lowpower-gds`` and ``lowpower-last-stage``
+``lowpower-place-report``         timing by clock, area and congestion of the placed layout
+``lowpower-final-report``         the same of the final layout
+``lowpower-signoff-check``        the whole sign-off run of ``signoff/dipladenia_wb_lowpower.toml``
+``lowpower-own-checks``           ``lowpower-own-block`` and ``lowpower-spare-check``
+``lowpower-own-block``            the block's own checks on release 2.1's layout with its clock
+                                  plan, and ``doc/clock_plan_table_lowpower.rst``
+``lowpower-spare-check``          the spare check on release 2.1's layout
+``lowpower-integration-tables``   ``doc/integration_tables_lowpower.rst``
+``lowpower-handoff``              release 2.1's hand-off views in ``build/handoff_lowpower``
+``lowpower-handoff-check``        their read-back
+``lowpower-lef-check``            release 2.1's LEF compared with release 1.0's
+``lowpower-image``                ``doc/layout_lowpower.png``, with every cell in its unit
+``power-table-grade``             ``doc/power_table_grade.rst`` from release 2.0's sign-off run
+``power-table-lowpower``          ``doc/power_table_lowpower.rst`` from release 2.1's sign-off
+                                  run, with the clock gating tables
+``test-power-table``              the power tables' failure cases, which CI runs
+``lowpower``                      release 2.1 from a clean checkout: the release 1.0 database and
+                                  views, ``lowpower-synth`` and ``lowpower-layout``, then every
+                                  part from ``lowpower-signoff-check`` on, each whatever the
+                                  others give
+================================  ================================================================

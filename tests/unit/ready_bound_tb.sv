@@ -278,8 +278,17 @@ module ready_bound_tb;
     taken = bl_valid && bl_ready === 1'b1;
 
     // Drain returns, read inside the block since no port shows them: the words that the write
-    // buffer's drain hands back in this cycle (u_write_buffer.returned).
+    // buffer's drain hands back in this cycle (u_write_buffer.returned). A netlist has no such net,
+    // so there READY_BOUND_READ_STROBE names the drain's read strobe, two words a read, and words
+    // handed back by a rewind are not seen.
+`ifdef READY_BOUND_READ_STROBE
+    if (logging && $isunknown(`READY_BOUND_READ_STROBE)) begin
+      fail("read strobe unknown");
+    end
+    returned = 2 * int'(1'(`READY_BOUND_READ_STROBE));
+`else
     returned = int'(dut.u_write_buffer.returned);
+`endif
 
     if (logging) begin
       fire_log.push_back(taken);
@@ -428,7 +437,16 @@ module ready_bound_tb;
     choose_case();
 
     // reset of all four domains
+`ifdef READY_BOUND_READ_STROBE
+    // the read strobe is low in reset, which shows that the probe is not inverted
+    #45ns;
+    if (`READY_BOUND_READ_STROBE !== 1'b0) begin
+      fail("read strobe not low in reset");
+    end
+    #5ns;
+`else
     #50ns;
+`endif
     rst_core_n = 1'b1;
     rst_fab_n = 1'b1;
     rst_pix_n = 1'b1;

@@ -91,8 +91,9 @@ for test in traffic together; do
   run "wb_fifos $test" +test=$test
 done
 
-# The whole block from the release 2.0 sources, which make grade-sources patches into build/grade.
-grade_design=build/grade/design.json
+# The whole block from the release 2.0 sources, which make grade-sources patches into build/grade,
+# or from the design description in READY_BOUND_DESIGN.
+grade_design=${READY_BOUND_DESIGN:-build/grade/design.json}
 if [ -f "$grade_design" ]; then
   grade_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$grade_design")
   build ready_bound $grade_files $models
