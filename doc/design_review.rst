@@ -807,3 +807,121 @@ Cases that passed, with the R20 sign-off figures unless a session is named:
 - Throughput: two pixels a cycle at 1.2 GHz are 9.6 GB/s, which needs 35.6
   bursts of 256 B in flight at 0.95 us. The 48 of ``OUTSTANDING`` carry
   12.9 GB/s, and the R20 bench read 1.9974 pixels a cycle.
+
+Release 2.1 review
+------------------
+
+The release 2.1 plan (*Dipladenia-WB release 2.1 plan*), register clock
+gating of release 2.0, was reviewed against the requirements, the
+specification, the clock plan, the limits and the RTL patch. The review
+recomputed the estimates from release 2.0's sign-off power and activity
+(R21), timed the first and the last trial of R23 (T1 and T3) with
+sign-off's parasitics and Liberty, and built the locked bench on damaged
+copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - On T1 each gate hung on the root tree as a plain sink behind an
+       ``ICGx1`` with up to four levels of its own. Gated ``clk_core`` flops
+       arrived at 300 ps at SS against 208 ps for the others, skew outside
+       the groups was 139.3 ps (limit 80), hold buffers took 13.16% of the
+       cell area (limit 10%), and ``bl_ready`` kept +4.1 ps.
+     - high
+     - Gates sized to ``ICGx5`` and the trees behind them built before the
+       root trees (``flow/cts_pre.tcl``), and the chains kept together by
+       gate (``flow/scan_stitch.tcl``). T3: skew 31.4 ps, hold buffers
+       5.63%, ``bl_ready`` +23.8 ps.
+     - clock plan and cell mix checks, R23 T2 and T3, R24
+   * - P2
+     - Clock slew at SS over 60 ps at 34 pins on T1, at the ``ICGx1``
+       outputs and the first buffers behind them.
+     - medium
+     - ``ICGx5``. On T3 the worst is 59.4 ps by the clock plan check, on
+       ``clk_pix`` behind a release 2.0 register-file gate, where release
+       2.0 had 53.7 ps. It passes with 0.6 ps to spare.
+     - clock plan check, R24
+   * - P3
+     - The flow's shift scenes use the kit's Liberty, whose clock arc of
+       the gate holds only when ``ENA`` or ``SE`` is set. With ``scan_en``
+       held at 1 the flow's timer finds no hold path into the 2,697 gated
+       ``clk_core`` SI pins, while sign-off's copy of the Liberty times all
+       of them. Hold repair in the flow cannot see a shift-only path that
+       starts or ends at a gated flop.
+     - medium
+     - None in release 2.1. Sign-off times every gated flop in shift and
+       reads +10.0 ps of hold at FF, and the last stage's function-mode
+       repair covers the SI paths within one tree. Listed as open.
+     - sign-off slack, shift at FF, R24
+   * - P4
+     - A descriptor FIFO entry whose gate opens one cycle late passes the
+       locked bench and the first version of the gated storage test,
+       because the write data is held until the next burst starts.
+     - medium
+     - The gated storage test now changes the data right after the edge
+       that takes it and writes back to back. The late gate fails it (207
+       errors), and so do a late queue entry gate and a stuck tag bit.
+     - ``make test-gated-storage``, in CI
+   * - P5
+     - The plan took a data register's open share as twice its toggles per
+       cycle. The gates' clock activity on T1 gives 23.7% for
+       ``df_wr_data`` (9.0% planned), 47.3% for ``bank_wdata``, 35.5% for
+       ``head_data`` and ``w_data_q``. A gate costs 0.83 uW (``ICGx1``) or
+       2.35 uW (``ICGx5``), not 4.7 uW.
+     - low
+     - Estimate corrected in the plan (4.18 mW, 68.5 mW). The goal is met
+       either way: 67.37 mW measured.
+     - sign-off power, R24
+   * - P6
+     - The plan said no gate moves the scheduled groups, expected the
+       blender ports 95 ps early at FF where the clock plan holds 90 ps,
+       and gave the 20 ps tolerance at SS only while the check also judges
+       FF. On T1 the blender group moved from 114.7 to 141.8 ps of
+       insertion.
+     - low
+     - Plan text corrected. The groups' insertion follows the main tree's
+       mean, which the gates' trees raise by about 5 ps on T3.
+     - clock plan check at both corners, R24
+   * - P7
+     - ``lane_load`` in the packer keeps release 2.0's reset of
+       ``pk_word``, which no output shows: a copy without it passes every
+       run. The ``frame_settings`` gate's reset term is caught by the
+       ``registers`` run only.
+     - low
+     - None. The reset value is release 2.0's, kept so that release 2.1
+       holds the same state after reset. The lockstep bench compares every
+       output from reset on.
+     - ``make test-lockstep``
+   * - P8
+     - The specification's ID row stops at release 2.0.
+     - low
+     - Release 2.1's 0x5742_0201 added (*Dipladenia-WB interface*, ID).
+     - lockstep ID exception, bench
+
+Cases that passed, with the review's evidence:
+
+- Gate enable setup at SS is a clock gating check on every gate against
+  its own clock pin. The worst on T3 is +88.2 ps (end queue entries), on T1
+  from +125.7 ps (token queue) to +842.7 ps (drain spare register).
+- Hold at FF on T1 into gated flops +12.1 ps (function) and +8.3 ps
+  (shift), out of them +26.8 ps. Every gated flop is a shift endpoint on
+  ``scan_clk`` in sign-off's timing.
+- Every gate's SE pin is ``scan_en``. In capture a gated flop loads only
+  when its enable is set and otherwise keeps the shifted value.
+- Every enable equals release 2.0's load condition. A reset of each domain
+  while a gate is shut and the first cycle after it pass on the patched
+  RTL (reset and settings runs). The reset reaches five enables
+  (``frame_settings`` and the four packer lanes), and a short pulse there
+  is harmless because a reset lasts at least 4 cycles.
+- A gate that opens one cycle late or never fails at least one locked run
+  for every class but the descriptor FIFO's late gate (P4). The lockstep
+  bench fails in the same runs and names the first port that differs.
+- No capture register is gated, and the descriptor reads keep over 300 ps
+  of margin even with T1's 92 ps launch skew.

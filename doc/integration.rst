@@ -42,8 +42,15 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 1.3 is the current release. It is a metal-only revision of release
-1.2 and is handed over from its own layout: ``make eco2-handoff`` writes the
+Release 2.1 is the current release. It is handed over from its own
+layout: ``make lowpower-handoff`` writes the views into
+``build/handoff_lowpower``, ``make lowpower-handoff-check`` reads them back,
+and ``make lowpower-lef-check`` requires the LEF's pins to equal release
+1.0's. Release 2.0 is handed over likewise by ``make grade-handoff`` into
+``build/handoff_grade``, and the changes of both are below.
+
+Release 1.3 is a metal-only revision of release 1.2 and is handed over
+from its own layout: ``make eco2-handoff`` writes the
 views into ``build/handoff_eco2``, ``make eco2-handoff-check`` reads them
 back, and ``make eco2-lef-check`` requires the LEF's pins to equal release
 1.0's. Its base layers, cells, places, pins and outline are release 1.2's,
@@ -482,6 +489,43 @@ The grade's pins, supply straps, clock insertion and chains, generated from
 its final layout, follow.
 
 .. include:: integration_tables_grade.rst
+   :start-after: .. integration-tables: supply pins
+   :end-before: .. integration-tables: end
+
+Release 2.1 changes
+-------------------
+
+Release 2.1 is release 2.0 with its power recovered by register clock
+gating (*Dipladenia-WB release 2.1 plan*). Its function and its 833 ps
+``clk_core`` period are release 2.0's, every other target stands, and it
+drops into release 1.0's slot with release 1.0's outline, ports, pin shapes
+and pin order. For the chip:
+
+- Power at TT on the sustained workload falls from 72.69 to 67.37 mW, of
+  which 44.74 mW is the fixed macro allowance. The chip's budget for the
+  1.2 GHz part is 70.0 mW.
+- The ID register reads 0x5742_0201 (release 2, revision 1). Software
+  treats it as release 2.0, whose function it has.
+- 75 integrated clock gates stop the clock of 3,721 flops (2,697 of 5,092
+  on ``clk_core``, 1,024 of 1,543 on ``clk_fab``) while they hold: queue and
+  FIFO entries, the frame settings, and the wide data registers on both
+  sides of the drain FIFO. On the workload they remove 48% of the
+  ``clk_core`` flops' clock edges and 54% of ``clk_fab``'s.
+- Every gate's test enable is ``scan_en``. With ``scan_en`` high every gate
+  is open and every flop shifts on ``scan_clk``, so the tester's shift is
+  unchanged. In capture (``scan_en`` low) the gates follow their enables,
+  so a test program must treat the gated flops as enabled registers.
+  ``scan_en`` must be held high for the whole shift.
+- The chains hold the same 7,408 flops in eight chains, ordered anew: the
+  flops behind one gate follow each other. Test patterns must be made
+  anew, and so must every view, since every mask is new.
+- The clock trees are built with the gates inside them. Insertion, skew and
+  the scheduled groups' offsets at SS and FF are in the tables below.
+
+Release 2.1's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_lowpower.rst
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: end
 

@@ -20,7 +20,7 @@ Ports
    * - ``clk_core``, ``rst_core_n``
      - in
      -
-     - pixel clock domain, 943 ps (833 ps in release 2.0); reset active low
+     - pixel clock domain, 943 ps (833 ps in releases 2.0 and 2.1); reset active low
    * - ``clk_fab``, ``rst_fab_n``
      - in
      -
@@ -426,8 +426,9 @@ acknowledged as usual.
      - ID
      - [31:16] block code 0x5742, [15:8] release, [7:0] revision.
        Releases 1.0, 1.1 and 1.2 read 0x5742_0100, as built, release 1.3
-       reads 0x5742_0103, and release 2.0, the 1.2 GHz grade of release
-       1.3's function, reads 0x5742_0200.
+       reads 0x5742_0103, release 2.0, the 1.2 GHz grade of release
+       1.3's function, reads 0x5742_0200, and release 2.1, release 2.0's
+       function with register clock gating, reads 0x5742_0201.
      - 
      - RO
      -

@@ -106,16 +106,24 @@ module gated_storage_tb
     end
   end
 
+  // The data changes right after the edge that takes it, and writes come back to back at
+  // random, so that an entry whose gate opens late takes the wrong word.
   initial begin
+    int offered = 0;
     wait (rst_core_n && rst_fab_n);
     repeat (8) @(negedge core_clk);
     while (descriptors_written < DESCRIPTORS) begin
       @(negedge core_clk);
-      if (!dd_wr_en && ($urandom_range(3) != 0)) begin
+      if (dd_wr_en && dd_full) begin
+        continue;
+      end
+      if (offered < DESCRIPTORS && ($urandom_range(3) != 0)) begin
         dd_wr_en = 1'b1;
-        dd_wr_data = descriptor_t'(pattern(descriptors_written));
-      end else if (dd_wr_en && !dd_full) begin
+        dd_wr_data = descriptor_t'(pattern(offered));
+        offered++;
+      end else begin
         dd_wr_en = 1'b0;
+        dd_wr_data = descriptor_t'({$urandom, $urandom});
       end
     end
     dd_wr_en = 1'b0;
