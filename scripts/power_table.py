@@ -973,8 +973,40 @@ def gating_tables(run):
         inside = [cell for cell in members if cell in gated]
         rows.append([unit, domain, len({gate for cell in inside for gate in run.flop_clock[cell][1]}),
                      len(inside), len(members), share(len(inside), len(members))])
-    return text + list_table(f"Register clock gates by unit and domain, the {len(rows)} with the most gated flops",
-                             ["unit", "domain", "gates", "gated flops", "flops", "gated share"], rows)
+    text += list_table(f"Register clock gates by unit and domain, the {len(rows)} with the most gated flops",
+                       ["unit", "domain", "gates", "gated flops", "flops", "gated share"], rows)
+    return text + enable_slack_table(run)
+
+
+# A gate class is the gate's instance name without its bit and entry indexes.
+def enable_slack_table(run):
+    path = run.folder / "timing/func/SS/sta.tsv"
+    slack = {}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1:3] != ["max", "setup"]:
+            continue
+        if len(fields) < 6:
+            raise Failure(f"{path} line {number} cannot be read: {line[:80]}")
+        gate, _, pin = fields[5].rpartition("/")
+        if pin == "ENA" and gate in run.register_gates:
+            try:
+                slack[gate] = min(slack.get(gate, math.inf), float(fields[4]))
+            except ValueError:
+                raise Failure(f"{path} line {number} cannot be read: {line[:80]}")
+    missing = sorted(run.register_gates - set(slack))
+    if missing:
+        raise Failure(f"{path} gives no setup slack at the enable of {len(missing)} register clock gates "
+                      f"(first {missing[0]})")
+    classes = collections.defaultdict(list)
+    for gate, value in slack.items():
+        classes[BIT_INDEX.sub("[]", gate)].append(value)
+    rows = [[f"``{name}``", len(values), f"{min(values) * 1e3:+.1f}"]
+            for name, values in sorted(classes.items(), key=lambda item: min(item[1]))]
+    text = ("Each gate's enable is timed for setup against the gate's own clock pin, in mode func at SS, "
+            "as sign-off's timing of the run folder reads it (timing/func/SS).\n\n")
+    return text + list_table("Worst enable setup slack at SS by gate class",
+                             ["gate class", "gates", "worst slack (ps)"], rows)
 
 
 def main():
