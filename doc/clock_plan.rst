@@ -166,3 +166,30 @@ take data launched through another clock's tree. The tables of the grade's
 routed layout follow.
 
 .. include:: clock_plan_table_grade.rst
+
+Release 2.1
+-----------
+
+Release 2.1 adds 75 register clock gates, 59 on ``clk_core`` and 16 on
+``clk_fab``, none of them in the scheduled groups. Its plan file
+(``flow/clock_plan_lowpower.tcl``) keeps release 2.0's groups, offsets and
+reasons, and gives each group its offset at FF as well. Every tree delay
+shrinks at FF by the ratio of the domain's mean insertion there to that at
+SS, 0.64 on the trials and in release 2.0, so the banks are planned 45 ps
+and the blender ports 90 ps early at FF, held to 13 ps (20 ps at that
+ratio). SS stays the corner that sets the offsets, for ``bl_ready``'s
+budget, and FF the corner that judges hold at the groups' inputs.
+
+Two changes keep the gated flops in the tree's balance
+(*Dipladenia-WB release 2.1 plan*, Clock tree):
+
+- Before the tree, each register gate is sized to ``ICGx5`` in its
+  domain's tree flavour, and the trees behind the gates are built first.
+  The root trees then take the time behind each gate as its insertion
+  delay. Built in one call with the root, the gated flops came 95 ps late.
+- The scan chains keep the flops of each gate together, so that a chain
+  changes clock branch about once a gate.
+
+The tables of release 2.1's routed layout follow.
+
+.. include:: clock_plan_table_lowpower.rst

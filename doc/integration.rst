@@ -516,6 +516,12 @@ and pin order. For the chip:
   unchanged. In capture (``scan_en`` low) the gates follow their enables,
   so a test program must treat the gated flops as enabled registers.
   ``scan_en`` must be held high for the whole shift.
+- The kit's Liberty gives the gate's clock arc the condition "(ENA) +
+  (!ENA * SE)", and OpenSTA passes no edge through it once ``scan_en`` is
+  held at 1 by case analysis, so a chip's shift timing would leave the
+  gated flops untimed. Sign-off and our hand-off read-back time them with
+  that condition removed from a run-time copy of the library, and a chip
+  top must do the same.
 - The chains hold the same 7,408 flops in eight chains, ordered anew: the
   flops behind one gate follow each other. Test patterns must be made
   anew, and so must every view, since every mask is new.
