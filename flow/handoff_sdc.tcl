@@ -6,9 +6,8 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
+source [file join [file dirname [info script]] read_libraries.tcl]
+read_libraries $::env([string toupper $corner]_LIB_FILES) [file join [file dirname $::env(HANDOFF_OUT)] libraries_[pid]]
 read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 

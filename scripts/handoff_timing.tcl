@@ -88,34 +88,9 @@ proc setup_report {} {
 }
 
 # LIBRARIES
-# The kit's clock gates pass their clock only "when (ENA) + (!ENA * SE)", and
-# with scan_en held at 1 in scan shift the timer then passes no edge through
-# them, which leaves every gated flop untimed. Sign-off drops that condition
-# in its copy of the libraries, so the sessions here read such a copy too.
-proc unconditional_gates {library folder} {
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-  if {$count == 0} {
-    return $library
-  }
-  set copy [file join $folder [file tail $library]]
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  return $copy
-}
-
-set library_copies [file join [file dirname $::env(HANDOFF_OUT)] libraries_[pid]]
-file mkdir $library_copies
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  if {[string match *_SEQ_* [file tail $library]] && ![string match *.gz $library]} {
-    set library [unconditional_gates $library $library_copies]
-  }
-  read_liberty $library
-}
-file delete -force $library_copies
+source [file join [file dirname [info script]] .. flow read_libraries.tcl]
+read_libraries $::env([string toupper $corner]_LIB_FILES) \
+  [file join [file dirname $::env(HANDOFF_OUT)] libraries_[pid]]
 
 if {$session eq "block"} {
   # FINAL LAYOUT WITH THE FLOW CONSTRAINTS
