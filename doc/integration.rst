@@ -605,22 +605,37 @@ Known weaknesses
   and margins). ``OUTSTANDING`` is at its accepted maximum of 48, and no
   logic is added for size. Chip estimates made for 50,000 cells can be
   lowered.
-- Scheduled offsets are planned and judged at SS. At FF they shrink with
-  the tree delays, so the bank clocks and the blender port flops are less
-  early there (*Dipladenia-WB clock plan*, Achieved latency). A chip run at
-  FF sees them closer to the tree mean than at SS.
+- Scheduled offsets are planned at SS. At FF they shrink with the tree
+  delays, so the bank clocks and the blender port flops are less early
+  there (*Dipladenia-WB clock plan*, Achieved latency). Up to release 2.0
+  the fast corner is only reported, and release 2.1 judges it against
+  45 and 90 ps. A chip run at FF sees the groups closer to the tree mean.
 - Hold margin at FF is thin (*Dipladenia-WB*, Targets and results), and the
   port budgets count on a minimum delay of 0 outside. The chip must not
   deliver an input earlier than that against our clock. In release 2.0 the
   tightest hold is +6.5 ps in scan shift at ``scan_in[1]``, a port that the
   layout flow's timing reads about 8 ps better than sign-off.
+- Release 2.1's layout flow times scan shift with the kit's libraries, so
+  its hold repair does not see shift-mode paths into the gated flops.
+  Sign-off times them and reads +10.0 ps at FF, and the last stage's
+  function-mode repair covers the chain links within one tree.
+- Release 2.1 starts at 52.5% utilization, under the specification's 54%,
+  because it keeps release 1.0's outline with a netlist that lost its
+  enable muxes. Its worst clock tree pin slew is 59.4 ps at SS on
+  ``clk_pix`` (limit 60), and its blender port group is 3.2 ps inside its
+  20 ps tolerance at SS.
+- Release 2.1 is compared with release 2.0 by simulation (the lockstep
+  bench on the locked bench's runs) and sign-off's equivalence of each
+  netlist with its own RTL. No formal check of the two RTL releases against
+  each other was run.
 - The ready bound is checked on the RTL by an own directed test of the whole
   block (3 cycles and 3 beats after the crossing in every case, bound 4),
   which reads the drain's return strobe inside the block. It does not cover
   the rise of ``bl_ready``, the panel-live rows of the ready table, resets
   during traffic or clock phase offsets. The locked bench never makes its
-  own ready check fire.
-- The bench of release 2.0 runs ``clk_core`` at 834 ps, because its 1 ps
+  own ready check fire. For release 2.1 the test also runs on the final
+  netlist, with own models of the kit's flops and gates and no delays.
+- The bench of releases 2.0 and 2.1 runs ``clk_core`` at 834 ps, because its 1 ps
   time step rounds the half period.
 - A FRAME_DROPPED raised less than 70 ns before a core reset is lost, and
   so are the flags of frames that ``rst_fab_n`` cuts close to a core reset
