@@ -55,6 +55,20 @@ dipladenia_wb_eco2,setup_slack_ns,0.036328
 dipladenia_wb_eco2,synth_cells,31999
 dipladenia_wb_eco2,timed_endpoints,33506
 dipladenia_wb_eco2,wire_length_um,349605
+dipladenia_wb_lowpower,bench_pixels_per_cycle,1.9974
+dipladenia_wb_lowpower,cell_area_um2,5585.5
+dipladenia_wb_lowpower,core_area_um2,31728.4
+dipladenia_wb_lowpower,die_area_um2,33319.4
+dipladenia_wb_lowpower,excepted_endpoints,720
+dipladenia_wb_lowpower,exceptions,14
+dipladenia_wb_lowpower,hold_slack_ns,0.009987
+dipladenia_wb_lowpower,max_delays_ns,0.833
+dipladenia_wb_lowpower,period_ns,0.833
+dipladenia_wb_lowpower,power_mw,67.3685
+dipladenia_wb_lowpower,setup_slack_ns,0.017977
+dipladenia_wb_lowpower,synth_cells,27301
+dipladenia_wb_lowpower,timed_endpoints,33656
+dipladenia_wb_lowpower,wire_length_um,322688
 dipladenia_wb_spare,bench_pixels_per_cycle,1.9977
 dipladenia_wb_spare,cell_area_um2,5936.57
 dipladenia_wb_spare,core_area_um2,31728.4
