@@ -12,8 +12,11 @@ Target                        Result
 ============================  ====================================================================
 ``ci``                        the test command, which ``.ci/run`` runs: ``ci-unit``,
                               ``ci-function``, ``eco1-function``, ``spare-function``,
-                              ``eco2-function``, ``grade-function``, the failure cases
-                              ``test-ready-bound``, ``test-eco-netlist``,
+                              ``eco2-function``, ``grade-function``, ``lowpower-function``,
+                              ``test-ready-bound``, ``test-ready-bound-lowpower``,
+                              ``test-lockstep``, ``test-lockstep-cases``,
+                              ``test-gated-storage``, ``test-power-table``,
+                              the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
                               ``test-def-splice`` and ``test-lef-compare``, then ``ci-flow``,
                               ``ci-early``, ``ci-equivalence`` and ``check-floorplan``
