@@ -41,6 +41,10 @@ R20 first  sign-off      +29.7   0     +10.7  21        0    5,844    38,025  ``
 R20        sign-off      +29.7   0     +10.9  21        0    5,924    38,937  ``r20_grade_layout.rst``
 R21        release       +29.7   0     +10.9  21        0    5,924    38,937  ``r21_grade_clean.rst``
 R22        release       +34.6   0     +7.5   none      0    5,937    40,030  ``r21_grade_clean.rst``
+R23 T1     sign-off      +2.7    0     +9.7   not kept  0    6,113    41,733  ``r23_lowpower_trials.rst``
+R23 T2     sign-off      +23.1   0     +9.8   not kept  0    5,792    38,012  ``r23_lowpower_trials.rst``
+R23 T3     sign-off      +13.8   0     +10.2  3         0    5,585    35,407  ``r23_lowpower_trials.rst``
+R24        release       +13.8   0     +10.2  3         0    5,585    35,407  ``r24_lowpower_clean.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -88,10 +92,21 @@ for the crossings in scan shift, wrote the release 2.0 rows of
 ``make eco2`` and the release 1.1 layout from another clean checkout of
 the same commit, which rebuilt releases 1.0 to 1.3 (``r21_grade_clean.rst``).
 
+R23 and R24 are release 2.1, release 2.0's function with register clock
+gating, laid out anew (variants ``lowpower`` and ``lowpower_eco``). Their
+WNS and hold are the last stage's own timing over both modes, and their
+cells and area include the 1,116 spares. R23 holds three trials in a build
+with only release 2.0's and 2.1's sources: the gates alone (T1), the trees
+behind the gates built first (T2) and the chains kept together by gate
+(T3). R24 is ``make lowpower`` and the layouts of releases 1.0 to 2.0 from
+two clean checkouts of one commit, which rebuilt T3 and the earlier
+releases unchanged, and its release run wrote the release 2.1 rows of
+``signoff.csv``.
+
 Release figures
 ---------------
 
-The README gives release 1.3 beside release 2.0, and the figures of every
+The README gives release 2.0 beside release 2.1, and the figures of every
 release before 2.0 are kept here. Release 1.0's figures come from run R10,
 ``make signoff`` from a clean checkout of commit 98972d9, which runs R11
 and R16 rebuilt unchanged. Release 1.1's come from run R12 and were rebuilt
