@@ -36,7 +36,8 @@ power-table-image:
 
 # FAILURE CASES
 # The small run folder in tests/cases/power_table (its layout database is
-# built from its DEF) must give expected.rst. Each case then damages a copy
+# built from its DEF, and its grouping run's output is clocks_log.txt) must
+# give expected.rst. Each case then damages a copy
 # of the folder or of its limits file and must make the generator fail with
 # every 'Expected:' line that it gives. '# Arguments:' adds options.
 POWER_TABLE_CASE_DIR  = tests/cases/power_table
@@ -50,6 +51,7 @@ test-power-table:
 	@test -n "$(POWER_TABLE_CASES)"
 	@rm -rf $(POWER_TABLE_CASE_OUT) && mkdir -p $(POWER_TABLE_CASE_OUT)
 	@cp -r $(POWER_TABLE_CASE_DIR)/run $(POWER_TABLE_CASE_OUT)/run
+	@cp $(POWER_TABLE_CASE_DIR)/clocks_log.txt $(POWER_TABLE_CASE_OUT)/run/power/clocks.log
 	@POWER_TABLE_LEFS="$(POWER_TABLE_CASE_LEFS)" POWER_TABLE_DEF=$(POWER_TABLE_CASE_OUT)/run/layout/final.def \
 	  POWER_TABLE_ODB=$(POWER_TABLE_CASE_OUT)/run/layout/final.odb \
 	  $(POWER_TABLE_OPENROAD) -no_init -no_splash -exit $(POWER_TABLE_CASE_DIR)/final_odb.tcl > $(POWER_TABLE_CASE_OUT)/odb.log 2>&1 \
