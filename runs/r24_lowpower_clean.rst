@@ -77,6 +77,15 @@ Verdicts
    SIGNOFF PASS dipladenia_wb_lowpower: 30 passed; not applicable: antenna,
             rebuilt, levels, faults
 
+- ``.ci/run`` in a fresh clone of f6e4078 with an empty ``HOME`` and an
+  empty build folder: exit 0 after 2,846 s. It ran release 2.1's function
+  checks, the lockstep bench (24 runs) and its 5 cases, the ready bound on
+  release 2.1's RTL with its cases, the gated storage test and the power
+  tables' cases. Two earlier attempts failed: at 5e16f8a when the disk
+  filled beside the release runs, and at a80720e on the power tables' cases,
+  whose grouping log was not committed (log files are ignored), fixed in
+  f6e4078.
+
 Release 2.0 against release 2.1
 -------------------------------
 
