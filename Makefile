@@ -306,9 +306,9 @@ clean-flow:
 CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
-ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function test-ready-bound \
+ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function area-function test-ready-bound \
   test-ready-bound-lowpower test-lockstep test-lockstep-cases test-gated-storage test-power-table test-eco-netlist test-spare-check test-spare-check-used \
-  test-eco-cones test-def-splice test-lef-compare ci-flow ci-early ci-equivalence check-floorplan
+  test-eco-cones test-def-splice test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh
@@ -858,6 +858,85 @@ lowpower:
 	$(MAKE) --no-print-directory lowpower-synth
 	$(MAKE) --no-print-directory lowpower-layout
 	$(call own_run_all,$(LOWPOWER_PARTS),make lowpower)
+
+# RELEASE 2.2 AREA RECOVERY
+# Release 2.1's RTL and synthesis laid out anew at an outline of its own,
+# which the netlist fills to 54% at the start (flow/area.mk). The parts are
+# release 2.1's, with the LEF held to release 1.0's pins by edge and order,
+# since their positions are new, and the ready-bound test on the final
+# netlist.
+-include flow/area.mk
+
+AREA_HANDOFF  = build/handoff_area
+AREA_OWN_DIR  = build/own_area
+AREA_OWN_ARGS = OWN_VARIANT=$(AREA_ECO_VARIANT) OWN_DIR=$(AREA_OWN_DIR) OWN_REPORTS=$(AREA_REPORTS) \
+  OWN_LOGS="$(AREA_LOGS) $(AREA_ECO_LOGS)" SCAN_SHIFT_CHAINS=$(AREA_REPORTS)/scan_chains.txt \
+  CLOCK_PLAN_TABLE=doc/clock_plan_table_area.rst CLOCK_PLAN_SCHEDULE=$(AREA_CLOCK_PLAN) \
+  CLOCK_PLAN_FUNC_SDC=$(GRADE_SDC)
+AREA_HANDOFF_ARGS = HANDOFF_VARIANT=$(AREA_ECO_VARIANT) HANDOFF_DIR=$(AREA_HANDOFF) \
+  FLOW_SDC=$(AREA_FLOW_SDC) SHIFT_SDC=$(AREA_SHIFT_SDC) NETLIST=$(LOWPOWER_NETLIST)
+
+.PHONY: area area-function area-signoff-check area-own-checks area-own-block area-spare-check \
+        area-integration-tables area-handoff area-handoff-check area-lef-check area-ready-bound-netlist \
+        area-image
+
+# The lock and design checks of release 2.2's configuration, which CI runs.
+# Its bench, coverage and mutants are release 2.1's, whose sources it shares.
+area-function: $(LOWPOWER_DESIGN)
+	signoff run signoff/$(DESIGN)_area.toml --only lock,design --out $(CI_OUT)/area_function
+
+area-signoff-check:
+	signoff run signoff/$(DESIGN)_area.toml -v
+
+area-own-checks: $(LOWPOWER_DESIGN)
+	$(call own_run_all,area-own-block area-spare-check,area own checks)
+
+area-own-block:
+	$(MAKE) --no-print-directory own-checks $(AREA_OWN_ARGS) OWN_RTL="$$($(LOWPOWER_FILES))"
+
+area-spare-check:
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(AREA_ECO_RESULTS)/6_final.def \
+	  SPARE_CHECK_SITES=$(AREA_REPORTS)/spare_sites.txt SPARE_CHECK_OUT=$(AREA_OWN_DIR)/spare_check.txt
+
+area-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(AREA_OWN_ARGS) INTEGRATION_REPORTS=$(AREA_REPORTS) \
+	  INTEGRATION_TABLES=doc/integration_tables_area.rst
+
+area-handoff:
+	$(MAKE) --no-print-directory handoff $(AREA_HANDOFF_ARGS)
+
+area-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(AREA_HANDOFF_ARGS) \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_area/report.json
+
+# The pins keep release 1.0's names, directions, layers, edges and order
+# along each edge, at new positions.
+area-lef-check:
+	python3 scripts/lef_compare.py --pins-by-edge --reference $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --revision $(AREA_HANDOFF)/$(DESIGN).lef
+
+area-ready-bound-netlist:
+	$(MAKE) --no-print-directory test-ready-bound-netlist READY_BOUND_NETLIST=$(AREA_ECO_RESULTS)/6_final.v
+
+# The README's picture of release 2.2 (doc/layout_area.png), with the
+# layout's buffers and unnamed cells drawn in their units.
+area-image:
+	$(call layout_image,$(AREA_ECO_RESULTS)/6_final.def,$(abspath doc/layout_area.png),release 2.2 layout,7_8_area_image,,,connectivity)
+
+# Release 2.2 from a clean checkout: the release 1.0 database and views
+# (whose final DEF is the frozen start and whose LEF the reference), release
+# 2.1's sources and synthesis and release 2.2's layout, then every part
+# whatever the others give.
+AREA_PARTS = area-signoff-check area-own-checks area-integration-tables area-handoff area-handoff-check \
+  area-lef-check area-ready-bound-netlist area-image
+area:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory lowpower-synth
+	$(MAKE) --no-print-directory area-layout
+	$(call own_run_all,$(AREA_PARTS),make area)
+
+-include scripts/lef_order.mk
 
 -include scripts/power_table.mk
 -include tests/lockstep/lockstep.mk

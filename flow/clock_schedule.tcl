@@ -242,6 +242,17 @@ proc location_of {inst dbu} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 set groups [list banks $bank_pins $bank_buffer blender_ports $port_pins $port_buffer]
+# A plan entry may give flow_offset, the offset to build here at placement
+# estimates, where routing is known to move the group by a measured amount
+# before sign-off; the plan's offset stays the figure that the group is
+# judged by.
+proc flow_aim {clock_plan label} {
+  set entry [dict get $clock_plan $label]
+  if {[dict exists $entry flow_offset]} {
+    return [dict get $entry flow_offset]
+  }
+  return [dict get $entry offset]
+}
 set tolerance 10.0
 # The main tree may wait until its placement estimate reaches 300 ps, which
 # reads about 25 ps more than it routes. Scan shift adds about 40 ps to the
@@ -254,7 +265,7 @@ for {set step 0} {$step < 8} {incr step} {
   set short {}
   set ahead {}
   foreach {label pins buffer} $groups {
-    set error [expr {$mean - [mean_arrival $pins] - [dict get $clock_plan $label offset]}]
+    set error [expr {$mean - [mean_arrival $pins] - [flow_aim $clock_plan $label]}]
     if {$error < -$tolerance} {
       lappend short $label
     } elseif {$error > $tolerance} {
@@ -299,5 +310,10 @@ puts [format "clock schedule: clk_core mean %.1f ps over %d flops after %d steps
 foreach {label pins buffer} $groups {
   set plan [dict get $clock_plan $label offset]
   set achieved [expr {$mean - [mean_arrival $pins]}]
-  puts [format "clock schedule: %-14s planned %5.1f ps early, achieved %5.1f" $label $plan $achieved]
+  if {[flow_aim $clock_plan $label] != $plan} {
+    puts [format "clock schedule: %-14s planned %5.1f ps early, built for %5.1f, achieved %5.1f" $label $plan \
+      [flow_aim $clock_plan $label] $achieved]
+  } else {
+    puts [format "clock schedule: %-14s planned %5.1f ps early, achieved %5.1f" $label $plan $achieved]
+  }
 }

@@ -1,4 +1,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+# LIBRARIES
+# Where the variant asks for it, every scene reads the sequential libraries
+# as sign-off does, without the clock gates' condition on ENA and SE
+# (read_libraries.tcl); the copies live in the results folder for the
+# session.
+set library_scratch {}
+if {[info exists ::env(ECO_LIBRARY_COPY)] && $::env(ECO_LIBRARY_COPY)} {
+  source $::env(FLOW_CONFIG_DIR)read_libraries.tcl
+  set library_scratch $::env(RESULTS_DIR)/libraries_[pid]
+  foreach corner $::env(CORNERS) {
+    set key [string toupper $corner]_LIB_FILES
+    set ::env($key) [copy_libraries $::env($key) $library_scratch]
+  }
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -122,6 +136,9 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
+if {[info exists ::env(ECO_HOLD_TRIM_PORTS)] && $::env(ECO_HOLD_TRIM_PORTS) ne ""} {
+  source $::env(FLOW_CONFIG_DIR)hold_trim.tcl
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
@@ -139,3 +156,6 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+if {$library_scratch ne ""} {
+  file delete -force $library_scratch
+}

@@ -21,3 +21,27 @@ proc read_libraries {libraries scratch} {
   }
   file delete -force $scratch
 }
+
+# The same copies for a session that reads the libraries by corner: each
+# sequential library whose clock gates carry the condition is written into
+# scratch without it, and the list comes back with the copies in place of
+# the kit's files. The caller reads them and deletes scratch at its end.
+proc copy_libraries {libraries scratch} {
+  file mkdir $scratch
+  set result {}
+  foreach library $libraries {
+    if {[string match *_SEQ_* [file tail $library]] && ![string match *.gz $library]} {
+      set channel [open $library]
+      set text [read $channel]
+      close $channel
+      if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] > 0} {
+        set library [file join $scratch [file tail $library]]
+        set channel [open $library w]
+        puts -nonewline $channel $text
+        close $channel
+      }
+    }
+    lappend result $library
+  }
+  return $result
+}

@@ -9,8 +9,10 @@ POWER_TABLE_GRADE        ?= build/signoff/$(DESIGN)_1200mhz
 POWER_TABLE_GRADE_LABEL  ?= run R21 (make grade from a clean checkout of a72253c)
 POWER_TABLE_LOWPOWER     ?= build/signoff/$(DESIGN)_lowpower
 POWER_TABLE_LOWPOWER_LABEL ?=
+POWER_TABLE_AREA         ?= build/signoff/$(DESIGN)_area
+POWER_TABLE_AREA_LABEL   ?=
 
-.PHONY: power-table-grade power-table-lowpower power-table-image test-power-table
+.PHONY: power-table-grade power-table-lowpower power-table-area power-table-image test-power-table
 
 power-table-grade:
 	$(POWER_TABLE_RUN) $(POWER_TABLE_GRADE) doc/power_table_grade.rst --title "Release 2.0 power" \
@@ -22,6 +24,11 @@ power-table-lowpower:
 	@test -n "$(POWER_TABLE_LOWPOWER_LABEL)" || { echo "power table: FAIL name the run in POWER_TABLE_LOWPOWER_LABEL"; exit 1; }
 	$(POWER_TABLE_RUN) $(POWER_TABLE_LOWPOWER) doc/power_table_lowpower.rst --title "Release 2.1 power" \
 	  --label "$(POWER_TABLE_LOWPOWER_LABEL)" --min-attributed 90
+
+power-table-area:
+	@test -n "$(POWER_TABLE_AREA_LABEL)" || { echo "power table: FAIL name the run in POWER_TABLE_AREA_LABEL"; exit 1; }
+	$(POWER_TABLE_RUN) $(POWER_TABLE_AREA) doc/power_table_area.rst --title "Release 2.2 power" \
+	  --label "$(POWER_TABLE_AREA_LABEL)" --min-attributed 90
 
 # The layout picture with the layout's buffers and unnamed cells in their
 # units, as the unit table counts them. It goes to the build folder only.
