@@ -4,15 +4,15 @@
 # stages, and the last stage on it as the variant area_eco, which is final.
 #
 # OUTLINE (doc/area_plan.rst)
-# Release 2.1's floorplan held 16,657 um2 of cells and macros (4,204 of
-# standard cells as synthesized, 12,453 of macros). At the specification's
-# 54% starting utilization that needs a core of 30,846 um2. A 3:2 die whose
-# sides are whole multiples of 2.16 um (8 rows, 40 sites, 45 M4 tracks) and a
-# core 2.16 um inside it on every side:
+# Release 2.1's netlist holds 16,668 um2 of cells and macros at the
+# floorplan (4,215 of standard cells as synthesized, 12,453 of macros). At
+# the specification's 54% starting utilization that needs a core of
+# 30,867 um2. A 3:2 die whose sides are whole multiples of 2.16 um (8 rows,
+# 40 sites, 45 M4 tracks) and a core 2.16 um inside it on every side:
 #   die   220.32 x 146.88 um = 32,361 um2 (102 and 68 steps of 2.16 um)
 #   core  216.00 x 142.56 um = 30,793 um2
-#   starting utilization 16,657 / 30,793 = 54.09%
-# The next smaller grid die, 218.16 x 146.88, is not 3:2 and starts at 54.6%.
+#   starting utilization 16,668 / 30,793 = 54.13%
+# The next smaller grid die, 218.16 x 146.88, is not 3:2 and starts at 54.7%.
 AREA_DIE  = 0 0 220.32 146.88
 AREA_CORE = 2.16 2.16 218.16 144.72
 AREA_FLOW_SDC    ?= $(LOWPOWER_DIR)/synth/$(DESIGN).sdc
@@ -23,9 +23,13 @@ AREA_CLOCK_PLAN   = flow/clock_plan_area.tcl
 # 15 ps moved the worst hold at FF in scan shift at sign-off only from +2.9
 # to +3.7 ps, since that path reads 8 ps better in the flow's session.
 AREA_HOLD_MARGIN ?= 12
-# A clock gate whose clock pin reads slower than this at placement estimates
-# gets a driver of its own (flow/cts_post.tcl).
-AREA_CLOCK_GATE_SLEW = 45
+# A clock pin of a gate or of a tree behind a gate that reads slower than
+# this at placement estimates, far from its net's driver, gets a repeater of
+# its own (flow/cts_post.tcl). The estimate came within 1 ps of sign-off on
+# such wires (58.7 and 61.6 ps against 59.4 and 61.1), so 55 ps leaves 5 ps
+# of margin to the limit.
+AREA_CLOCK_GATE_SLEW = 55
+AREA_CLOCK_FAR_PIN   = 30
 # The last stage reads the sequential libraries as sign-off does, and takes
 # surplus hold buffers off the blender inputs (flow/hold_trim.tcl).
 AREA_ECO_ARGS = ECO_LIBRARY_COPY=1 ECO_HOLD_TRIM_PORTS='bl_*'
@@ -39,7 +43,7 @@ AREA_ECO_REPORTS  = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/$(AREA_ECO_V
 AREA_ECO_LOGS     = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/$(AREA_ECO_VARIANT)
 AREA_FLOW = $(FLOW) FLOW_VARIANT=$(AREA_VARIANT) NETLIST=$(abspath $(LOWPOWER_NETLIST)) FLOW_SDC=$(abspath $(AREA_FLOW_SDC)) \
   POST_GLOBAL_PLACE_TCL=$(abspath flow/spare_global_place.tcl) CLOCK_PLAN_TCL=$(abspath $(AREA_CLOCK_PLAN)) \
-  DIE_AREA="$(AREA_DIE)" CORE_AREA="$(AREA_CORE)" CLOCK_GATE_SLEW_PS=$(AREA_CLOCK_GATE_SLEW) \
+  DIE_AREA="$(AREA_DIE)" CORE_AREA="$(AREA_CORE)" CLOCK_GATE_SLEW_PS=$(AREA_CLOCK_GATE_SLEW) CLOCK_FAR_PIN_UM=$(AREA_CLOCK_FAR_PIN) \
   $(AREA_FLOW_ARGS) -o $(AREA_RESULTS)/1_2_yosys.v -o $(AREA_RESULTS)/1_2_yosys.sdc
 
 .PHONY: area-layout area-place area-cts area-grt area-route area-gds area-last-stage

@@ -54,7 +54,7 @@ reason = "Scan flops are swapped in after the floorplan and stitched after globa
 # PIN TIMING
 [[timing.offset]]
 name = ["u_pixel_input.input_pixel*", "u_pixel_input.input_valid*", "u_pixel_input.input_sof*", "u_pixel_input.input_eol*", "u_pixel_input.bl_ready*"]
-reason = "The blender port flops are clocked 140 ps before the clk_core mean, because the blender budget of 543 ps counts from the clk_core pin and leaves bl_ready 265 ps for insertion, clock to output, the scan shift mux and the port buffer."
+reason = "The blender port flops are clocked about 125 ps before the clk_core mean, as early as their own tree makes them, because the blender budget of 543 ps counts from the clk_core pin and leaves bl_ready 265 ps for insertion, clock to output, the scan shift mux and the port buffer."
 
 # CONSTANT OUTPUTS
 [[allow]]
