@@ -889,7 +889,21 @@ area-signoff-check:
 	signoff run signoff/$(DESIGN)_area.toml -v
 
 area-own-checks: $(LOWPOWER_DESIGN)
-	$(call own_run_all,area-own-block area-spare-check,area own checks)
+	$(call own_run_all,area-own-block area-spare-check area-check-floorplan,area own checks)
+
+# The placed layout against the floorplan rules (3:2, 53% to 55% at the
+# start, macro rows and channels, keep-outs, pins), after the flow gate on
+# constraints, macros and supplies, which writes the placed DEF.
+AREA_PLACED_DEF     = $(abspath $(FLOW_WORK))/$(DESIGN).area_placed.def
+AREA_PLACED_NETLIST = $(abspath $(FLOW_WORK))/$(DESIGN).area_placed.v
+.PHONY: area-check-floorplan
+area-check-floorplan:
+	$(AREA_FLOW) run RUN_SCRIPT=$(abspath flow/flow_gate.tcl) RUN_LOG_NAME_STEM=3_3_flow_gate \
+	  GATE_SDC=$(abspath $(AREA_FLOW_SDC)) GATE_MODE_SDC=$(abspath $(AREA_SHIFT_SDC)) \
+	  GATE_DEF=$(AREA_PLACED_DEF) GATE_NETLIST=$(AREA_PLACED_NETLIST)
+	$(AREA_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_3_check_floorplan \
+	  CHECK_DEF=$(AREA_PLACED_DEF) CHECK_START=$(AREA_REPORTS)/start_utilization.txt \
+	  CHECK_CHAINS=$(AREA_REPORTS)/scan_chains.txt
 
 area-own-block:
 	$(MAKE) --no-print-directory own-checks $(AREA_OWN_ARGS) OWN_RTL="$$($(LOWPOWER_FILES))"

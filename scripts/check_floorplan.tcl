@@ -447,7 +447,9 @@ if {$chains != 8} {
 }
 set missing 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+  # Spare flops stay off the chains.
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]
+      && ![regexp {^spare[0-9]+_} [$inst getName]]} {
     incr missing
   }
   if {[regexp {^DFFASRHQN} [[$inst getMaster] getName]] && [dict exists $on_chain [$inst getName]]} {
