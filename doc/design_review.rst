@@ -925,3 +925,124 @@ Cases that passed, with the review's evidence:
   bench fails in the same runs and names the first port that differs.
 - No capture register is gated, and the descriptor reads keep over 300 ps
   of margin even with T1's 92 ps launch skew.
+
+Release 2.2 review
+------------------
+
+The release 2.2 plan (*Dipladenia-WB release 2.2 plan*), release 2.1 at an
+outline of its own, was reviewed against the requirements, the
+specification and the flow scripts. The review recounted the pins, their
+pitch, span and order from release 1.0's and the first trial's DEF (R25
+T2), the channels from the macro LEFs and placements, the bump points
+against the M9 straps of the trial's DEF, and the outline arithmetic, and
+read the trial's tree and clock plan reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - Built for 152 ps to land on 140, the blender group stayed at
+       128.1 ps of insertion and the whole ``clk_core`` main tree came
+       18 ps later (mean 266.6 ps at SS, 324 ps in scan shift), so the
+       budgets that count from the clock pin gained nothing.
+     - medium
+     - The group is planned where its own tree lands, 125 ps early at SS
+       and 85 ps at FF, and built for 137 ps at placement estimates, so
+       the main tree is not held back.
+     - clock plan check, R25 T6 (124.0 and 83.8 ps), R26
+   * - A2
+     - A band of 140 +- 20 ps reaches 160 ps, over the plan's cap of
+       150 ps on an offset, and the tree step accepts its aim within 10 ps.
+     - medium
+     - The band is now 105 to 145 ps.
+     - clock plan check, R26
+   * - A3
+     - The FF figures assumed 0.64 of the SS offsets, where the groups
+       came to 0.68 (R24), and the plan gave the group's insertion as
+       113 ps where R24's mean is 127.1 ps.
+     - low
+     - FF plans of 85 and 47 ps from the measured ratio, insertion
+       corrected.
+     - clock plan check at FF, R25 T6 (83.8 and 51.5 ps)
+   * - A4
+     - The pin shifts after snapping to tracks are -1.056, -1.088 and
+       -1.632 um, not -1.08 and -1.62.
+     - low
+     - Table corrected. Order and pitch are unaffected.
+     - ``make area-lef-check``, frozen ``pin_order``
+   * - A5
+     - Channel widths were the script's raw figures, and M3 and M5 run
+       along the bank channels, not across them. Clear of straps the
+       channel has 293 M5 and 216 M7 tracks for about 400 nets, and the
+       north strip 181 M4, 112 M6 and 193 M2 tracks. Only 148 AXI pins lie
+       over the drain FIFO.
+     - low
+     - Channel table corrected. Every channel has room.
+     - global route overflow and detailed routing, R25, R26
+   * - A6
+     - Only 27 of the 64 port flops stand in the west strip (up to
+       x = 95.4 um), and the register port and settings logic sits at 83
+       to 93 um, not in the south band.
+     - low
+     - The plan records where the units landed. The worst paths (pixel
+       input into the converter, +38.6 ps on T2) limit no release figure,
+       so the placer stays unguided.
+     - layout picture and worst paths, R26
+   * - A7
+     - The drop estimate assumed that nothing changes, but the cells are
+       5% denser, macros move by up to 2.7 um against the bumps, and the
+       easternmost VSS M9 strap and the top VSS M8 strap are gone.
+     - low
+     - Estimate reworded (a little over 1.5%). T2 measured 1.72%.
+     - sign-off drop check, R26
+   * - A8
+     - The layout settings and the limits' comment gave 16,657 um2,
+       54.09% and 54.6%, where the floorplan measures 16,668 um2, 54.13%
+       and 54.7%.
+     - low
+     - ``flow/area.mk`` corrected. The limits file is locked and keeps its
+       comment. The goal is unaffected.
+     - cell mix check
+   * - A9
+     - The driver rule of T2 put a buffer ahead of seven gates, six of
+       them ``clk_core`` register gates, after their trees were balanced.
+     - low
+     - The rule now acts only on far clock pins of gates and of trees
+       behind gates over 55 ps, two pins on T6.
+     - clock plan check (slew and skew), R25 T6, R26
+   * - A10
+     - Release 2.1's finding P3 was closed on one path from scratch logs.
+     - low
+     - The probe and its figures are in the trial record.
+     - R25
+   * - A11
+     - Nothing checked release 2.2's outline against the floorplan rules,
+       the test command lacked the new configuration's function checks,
+       and the plan did not mention the spare cells.
+     - low
+     - ``make area-check-floorplan`` (flow gate and floorplan check on
+       the placed layout, spare flops exempt from the chain count, with a
+       failure case), ``area-function`` in the test command, spares in
+       the plan.
+     - ``make area-own-checks``, CI
+
+Cases that passed, with the review's evidence:
+
+- Pin counts 66, 66, 376 and 104 plus ``scan_clk``, pitches 0.96, 0.96,
+  0.432 and 0.96 um, spans 62.40, 62.40, 162.00 and 98.88 um.
+- The order of the pins along every edge, their layers and directions
+  equal release 1.0's DEF and LEF.
+- Macro pin counts (267, 208, 210 on M4), origins and heights as planned,
+  strips of 13.20, 8.72, 21.28 and 8.64 um.
+- 20 VDD and 20 VSS straps on M9, and all 150 bump points on an M9 strap
+  of their own net inside the core.
+- Cells 4,215 um2 and macros 12,453 um2, die 32,360.6 um2, exactly 3:2
+  and 89.4 um2 under the goal, starting at 54.13%. No other 3:2 grid die
+  lies within the check's band (the next sizes start at 57.55% and
+  51.01%).

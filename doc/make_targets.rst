@@ -13,12 +13,14 @@ Target                        Result
 ``ci``                        the test command, which ``.ci/run`` runs: ``ci-unit``,
                               ``ci-function``, ``eco1-function``, ``spare-function``,
                               ``eco2-function``, ``grade-function``, ``lowpower-function``,
-                              ``test-ready-bound``, ``test-ready-bound-lowpower``,
+                              ``area-function``, ``test-ready-bound``,
+                              ``test-ready-bound-lowpower``,
                               ``test-lockstep``, ``test-lockstep-cases``,
                               ``test-gated-storage``, ``test-power-table``,
                               the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
-                              ``test-def-splice`` and ``test-lef-compare``, then ``ci-flow``,
+                              ``test-def-splice``, ``test-lef-compare`` and ``test-lef-order``,
+                              then ``ci-flow``,
                               ``ci-early``, ``ci-equivalence`` and ``check-floorplan``
 ``ci-unit``                   the unit tests (``tests/unit/run.sh``), after ``grade-sources``,
                               since the ready bound's test reads the grade's sources
@@ -299,4 +301,44 @@ Target                            Result
                                   views, ``lowpower-synth`` and ``lowpower-layout``, then every
                                   part from ``lowpower-signoff-check`` on, each whatever the
                                   others give
+================================  ================================================================
+
+Release 2.2
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``area-function``                 the lock and design checks of
+                                  ``signoff/dipladenia_wb_area.toml``, which CI runs
+``area-place``                    release 2.1's netlist through placement at release 2.2's
+                                  outline (variant ``area``)
+``area-cts``                      the same layout through clock tree synthesis
+``area-grt``                      the same layout through global routing
+``area-route``                    the same layout through routing
+``area-gds``                      the same layout to GDS
+``area-last-stage``               the last stage on it (variant ``area_eco``, which is final)
+``area-layout``                   ``area-gds`` and ``area-last-stage``
+``area-place-report``             timing by clock, area and congestion of the placed layout
+``area-final-report``             the same of the final layout
+``area-signoff-check``            the whole sign-off run of ``signoff/dipladenia_wb_area.toml``
+``area-own-checks``               ``area-own-block``, ``area-spare-check`` and
+                                  ``area-check-floorplan``
+``area-own-block``                the block's own checks on release 2.2's layout with its clock
+                                  plan, and ``doc/clock_plan_table_area.rst``
+``area-spare-check``              the spare check on release 2.2's layout
+``area-check-floorplan``          the flow gate on the placed layout, which writes its DEF, and
+                                  the floorplan check on that DEF
+``area-integration-tables``       ``doc/integration_tables_area.rst``
+``area-handoff``                  release 2.2's hand-off views in ``build/handoff_area``
+``area-handoff-check``            their read-back
+``area-lef-check``                release 2.2's LEF against release 1.0's pins by edge and order
+``area-ready-bound-netlist``      the ready bound's test on release 2.2's final netlist
+``area-image``                    ``doc/layout_area.png``, with every cell in its unit
+``power-table-area``              ``doc/power_table_area.rst`` from release 2.2's sign-off run
+``test-lef-order``                the LEF comparison by edge and order and its failure cases,
+                                  which CI runs
+``area``                          release 2.2 from a clean checkout: the release 1.0 database and
+                                  views, ``lowpower-synth`` and ``area-layout``, then every part
+                                  from ``area-signoff-check`` on, each whatever the others give
 ================================  ================================================================
