@@ -42,12 +42,14 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 2.1 is the current release. It is handed over from its own
-layout: ``make lowpower-handoff`` writes the views into
-``build/handoff_lowpower``, ``make lowpower-handoff-check`` reads them back,
-and ``make lowpower-lef-check`` requires the LEF's pins to equal release
-1.0's. Release 2.0 is handed over likewise by ``make grade-handoff`` into
-``build/handoff_grade``, and the changes of both are below.
+Release 2.2 is the current release. It is handed over from its own
+layout: ``make area-handoff`` writes the views into ``build/handoff_area``,
+``make area-handoff-check`` reads them back, and ``make area-lef-check``
+requires the LEF's pins to keep release 1.0's names, directions, layers,
+edges and order. Release 2.1 is handed over likewise by ``make
+lowpower-handoff`` into ``build/handoff_lowpower``, with its LEF's pins
+equal to release 1.0's, and release 2.0 by ``make grade-handoff`` into
+``build/handoff_grade``. The changes of each are below.
 
 Release 1.3 is a metal-only revision of release 1.2 and is handed over
 from its own layout: ``make eco2-handoff`` writes the
@@ -492,6 +494,41 @@ its final layout, follow.
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: end
 
+Release 2.2 changes
+-------------------
+
+Release 2.2 is release 2.1 laid out at an outline of its own for the
+1.2 GHz low-power part (*Dipladenia-WB release 2.2 plan*). Its RTL, its
+netlist before layout, its function and its ID (0x5742_0201) are release
+2.1's, so software treats it as release 2.1. For the chip:
+
+- The die is 220.32 x 146.88 um (32,361 um2), 3.24 um narrower and
+  2.16 um lower than release 1.0's, and the core is 2.16 um inside it on
+  every side. Release 2.2 needs a slot of its own.
+- The pins keep release 1.0's names, directions, layers, edges and the
+  order along each edge, at the same pitches (0.96 um west, east and
+  south, 0.432 um north). Each interface stays centred on its edge, so the
+  west and east pins move about 1.06 to 1.09 um south and the north and
+  south pins 1.63 um west, against the die's south-west corner. The
+  block's LEF is new and is compared with release 1.0's by edge and order
+  (``make area-lef-check``).
+- The supply pins are the M9 straps, 20 a rail, at the same positions from
+  the south-west corner as in release 1.0, less those beyond the new
+  edges. The drop analysis assumes the chip's bump array registered to the
+  block's south-west corner as before (Supply feed, below), and every bump
+  still lands on a strap of its own rail inside the core.
+- The clock trees, chains and hold repair are new, and so is every mask.
+  Test patterns and every view must be made anew. The blender port flops
+  are clocked about 125 ps before the ``clk_core`` mean (release 2.1:
+  123 ps measured for 140 planned), as early as their own tree makes them.
+
+Release 2.2's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_area.rst
+   :start-after: .. integration-tables: pin edges
+   :end-before: .. integration-tables: end
+
 Release 2.1 changes
 -------------------
 
@@ -615,10 +652,12 @@ Known weaknesses
   deliver an input earlier than that against our clock. In release 2.0 the
   tightest hold is +6.5 ps in scan shift at ``scan_in[1]``, a port that the
   layout flow's timing reads about 8 ps better than sign-off.
-- Release 2.1's layout flow times scan shift with the kit's libraries, so
-  its hold repair does not see shift-mode paths into the gated flops.
-  Sign-off times them and reads +10.0 ps at FF, and the last stage's
-  function-mode repair covers the chain links within one tree.
+- Release 2.1's last stage reads the kit's libraries in its shift scenes.
+  With both modes and all four scenes loaded the clock gates' condition
+  does not stop the clock edge there, so its hold repair does see the
+  shift paths into gated flops (run R25, which corrects review finding P3
+  of release 2.1). Release 2.2's last stage reads the libraries as
+  sign-off does.
 - Release 2.1 starts at 52.5% utilization, under the specification's 54%,
   because it keeps release 1.0's outline with a netlist that lost its
   enable muxes. Its worst clock tree pin slew is 59.4 ps at SS on

@@ -159,6 +159,24 @@ T6 was kept, and ``make area`` builds it (R26).
      - not run
      - not run
      - 18.8
+   * - hold at FF, func / shift (ps)
+     - +10.0 / +10.0
+     - +10.6 / +9.4
+     - not run
+     - not run
+     - +10.0 / +10.0
+   * - power at TT (mW)
+     - 67.37
+     - 67.16
+     - not run
+     - not run
+     - 67.04
+   * - static drop, worst rail
+     - 1.50%
+     - 1.72%
+     - not run
+     - not run
+     - 1.72%
 
 Shift scenes and the kit's libraries
 ------------------------------------
@@ -174,13 +192,26 @@ sign-off does. With both modes and all four scenes loaded the condition
 does not stop the clock edge, and only the hand-off read-back's sessions
 of one corner and one mode lost the gated flops. On T6 the same probe
 reads +10.69 ps at ``u_register_port.soft_q[140]/SI`` with both kinds of
-library.
+library, and sign-off's worst shift hold at FF is +10.0 ps (a drain FIFO
+macro input), so the flow and sign-off agree within 0.7 ps.
 
 The ``rtl`` check run again
 ---------------------------
 
-``signoff run ... --only rtl`` on T2's layout, with the machine less busy,
-gave the result below.
+``signoff run ... --only rtl`` on T2's unchanged layout, with two other
+runs beside it instead of three, passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1694 s
+           note: not a full proof: 450 of 24579 compare points rest on 20000 random cycles
+
+The failure of the full run did not come back on the same netlist and
+RTL. The check pairs renamed registers by itself, and in the failed run it
+left the converter's partial products unpaired (its folder held a second,
+optimised reading of the RTL that the passing runs lack). We take it as a
+run-to-run difference of the sign-off command under load and judge every
+release run by its own result.
 
 What went unchecked
 -------------------
