@@ -428,7 +428,8 @@ acknowledged as usual.
        Releases 1.0, 1.1 and 1.2 read 0x5742_0100, as built, release 1.3
        reads 0x5742_0103, release 2.0, the 1.2 GHz grade of release
        1.3's function, reads 0x5742_0200, and release 2.1, release 2.0's
-       function with register clock gating, reads 0x5742_0201.
+       function with register clock gating, reads 0x5742_0201, and so
+       does release 2.2, release 2.1 laid out at a smaller outline.
      - 
      - RO
      -

@@ -323,3 +323,41 @@ interface*.
 From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix, O
 own scan shift simulation, P spare check, L LEF comparison, H hand-off
 read-back, D DEF comparison of the metal-only stage.
+
+Release 2.0's figures come from run R21, ``make grade`` from a clean
+checkout of commit a72253c (``runs/r21_grade_clean.rst``), each against
+release 2.0's limits. Release 2.0 (ID 0x5742_0200) passed ``signoff run
+--release`` in R21 and R24.
+
+=================================  ===========================  ============================  ====
+Target                             Limit                        Release 2.0 (R21)             From
+=================================  ===========================  ============================  ====
+``clk_core`` period                833 ps                       833 ps                        S
+setup at SS, func                  slack at least 0             +32.1 ps (``bl_ready``)       S
+setup at SS, shift                 slack at least 0             +4,894.0 ps                   S
+hold at FF, func / shift           slack at least 0             +10.3 / +6.5 ps               S
+sustained pixels a cycle           at least 1.99                1.9974                        B
+power at TT on the workload        none                         72.69 mW                      S
+static IR drop, worst rail         at most 2%                   1.57%                         S
+cells as placed                    about 36,000 planned         38,937 (1,116 spares)         S
+utilization, start / final         54% at the start             53.8% / 58.4%                 M
+SLVT cells                         at most 28%                  3.6%                          M
+hold buffers                       at most 10% of cell area     5.18%                         M
+``clk_core`` insertion, SS, mean   at most 350 ps               244 / 284 ps (func / shift)   C
+skew outside groups, SS            at most 80 ps                37 ps (``clk_core``)          C
+scheduled offsets, SS              within 20 ps of plan         banks 67.9 for 70,            C
+                                                                blender 126.8 for 140 ps
+scheduled offsets, FF              not judged                   banks 45.5, blender 86.6 ps   C
+clock-pin slew at TT               at most 60 ps                28.5 ps                       S
+clock tree pin slew, SS and FF     at most 60 ps                53.7 ps                       C
+register clock gates               none                         18 (macros only)              G
+die, release 1.0's outline         at most 33,320 um2           33,319 um2                    S
+coverage (lines / branches)        at least 90%                 99.7% / 99.8%                 S
+mutants (all / control)            at least 85% / 70%           93.3% / 95%                   S
+router violations, DRC, LVS        none                         0, clean                      S
+=================================  ===========================  ============================  ====
+
+From: S sign-off, B bench, C clock plan, M cell mix, G power tables
+(``doc/power_table_grade.rst``). Open in release 2.0: hold at FF in scan
+shift keeps +6.5 ps at ``scan_in[1]``, and ``clk_core`` skew is 36.5 ps.
+
