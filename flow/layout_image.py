@@ -518,9 +518,12 @@ for paragraph in paragraphs:
             lines.append(word)
         else:
             lines[-1] = candidate
+# The caption starts half a micron inside the picture: a text whose origin
+# lies on the picture's edge is left out when the picture's height rounds up.
 caption_top = legend_bottom - 1.0 * um
 for index, line in enumerate(lines):
-    label(line, caption_height, area.left, caption_top - (index + 0.5) * 1.45 * caption_height, align="left")
+    label(line, caption_height, area.left + 0.5 * um, caption_top - (index + 0.5) * 1.45 * caption_height,
+          align="left")
 area = area + pya.Box(area.left, int(caption_top - len(lines) * 1.45 * caption_height - 1 * um), area.right, area.top)
 
 # The view leaves out texts outside the shapes' extent, so the extent is
