@@ -663,6 +663,11 @@ Known weaknesses
   enable muxes. Its worst clock tree pin slew is 59.4 ps at SS on
   ``clk_pix`` (limit 60), and its blender port group is 3.2 ps inside its
   20 ps tolerance at SS.
+- Release 2.2's static drop is 1.72% on the worst rail (bound 2%), above
+  release 2.1's 1.50%, because the smaller core loses one VSS strap on M9
+  and one on M8 under the same bumps. The read-back of its timing views
+  holds a largest residual of 3.92 ps at TT against the 4 ps bound, so a
+  top with little margin at the ports should time the block flat.
 - Release 2.1 is compared with release 2.0 by simulation (the lockstep
   bench on the locked bench's runs) and sign-off's equivalence of each
   netlist with its own RTL. No formal check of the two RTL releases against
