@@ -193,3 +193,27 @@ Two changes keep the gated flops in the tree's balance
 The tables of release 2.1's routed layout follow.
 
 .. include:: clock_plan_table_lowpower.rst
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's netlist at a smaller outline
+(*Dipladenia-WB release 2.2 plan*). Its plan file
+(``flow/clock_plan_area.tcl``) keeps the banks at 70 ps early and puts the
+blender port flops at 125 ps, where their own tree lands: the ``clk_core``
+mux, the group's root and two levels. Building them further ahead only
+holds the whole main tree back (18 ps on the first trial, for 140 ps). At
+FF the groups come to 0.68 of their SS offsets, so the plan gives 47 and
+85 ps there, held to 13 ps. The tree step builds the blender group 137 ps
+early at placement estimates (``flow_offset``), since routing takes about
+12 ps off it.
+
+After the tree is built, each clock gate and each buffer of a tree behind
+a gate whose clock pin reads slower than 55 ps at placement estimates and
+lies more than 30 um from its net's driver gets a repeater halfway along.
+On release 2.2 that is the panel FIFO's read gate and one leaf of the word
+queue's gated tree.
+
+The tables of release 2.2's routed layout follow.
+
+.. include:: clock_plan_table_area.rst
