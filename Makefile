@@ -308,7 +308,8 @@ CI_OUT = build/signoff_ci
 
 ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function area-function test-ready-bound \
   test-ready-bound-lowpower test-lockstep test-lockstep-cases test-gated-storage test-power-table test-eco-netlist test-spare-check test-spare-check-used \
-  test-eco-cones test-def-splice test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan
+  test-eco-cones test-def-splice test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan \
+  test-check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh

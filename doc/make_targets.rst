@@ -21,7 +21,8 @@ Target                        Result
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
                               ``test-def-splice``, ``test-lef-compare`` and ``test-lef-order``,
                               then ``ci-flow``,
-                              ``ci-early``, ``ci-equivalence`` and ``check-floorplan``
+                              ``ci-early``, ``ci-equivalence``, ``check-floorplan`` and
+                              ``test-check-floorplan``
 ``ci-unit``                   the unit tests (``tests/unit/run.sh``), after ``grade-sources``,
                               since the ready bound's test reads the grade's sources
 ``ci-function``               the function checks of ``signoff/dipladenia_wb.toml`` (lock, design,
