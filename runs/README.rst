@@ -45,6 +45,9 @@ R23 T1     sign-off      +2.7    0     +9.7   not kept  0    6,113    41,733  ``
 R23 T2     sign-off      +23.1   0     +9.8   not kept  0    5,792    38,012  ``r23_lowpower_trials.rst``
 R23 T3     sign-off      +13.8   0     +10.2  3         0    5,585    35,407  ``r23_lowpower_trials.rst``
 R24        release       +13.8   0     +10.2  3         0    5,585    35,407  ``r24_lowpower_clean.rst``
+R25 T2     sign-off      +22.1   0     +10.8  3         0    5,596    35,417  ``r25_area_trials.rst``
+R25 T6     sign-off      +19.5   0     +10.7  10        0    5,588    35,233  ``r25_area_trials.rst``
+R26        release       +19.5   0     +10.7  10        0    5,588    35,233  ``r26_area_clean.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -102,6 +105,15 @@ behind the gates built first (T2) and the chains kept together by gate
 two clean checkouts of one commit, which rebuilt T3 and the earlier
 releases unchanged, and its release run wrote the release 2.1 rows of
 ``signoff.csv``.
+
+R25 and R26 are release 2.2, release 2.1's netlist at an outline of its
+own (variants ``area`` and ``area_eco``). R25 holds the trials in the main
+work build: the first full layout (T2), the hold trim on flop inputs (T3),
+the blender group re-planned (T4), repeaters on every far clock pin (T5)
+and on those behind gates only (T6). R26 is ``make area`` and the layouts
+of releases 1.0 to 2.1 from two clean checkouts of one commit, which
+rebuilt T6 and the earlier releases unchanged, and its record run wrote
+the release 2.2 rows of ``signoff.csv``.
 
 Release figures
 ---------------
