@@ -27,6 +27,20 @@ dipladenia_wb_1200mhz,setup_slack_ns,0.032077
 dipladenia_wb_1200mhz,synth_cells,30909
 dipladenia_wb_1200mhz,timed_endpoints,33506
 dipladenia_wb_1200mhz,wire_length_um,351214
+dipladenia_wb_area,bench_pixels_per_cycle,1.9974
+dipladenia_wb_area,cell_area_um2,5587.67
+dipladenia_wb_area,core_area_um2,30793
+dipladenia_wb_area,die_area_um2,32360.6
+dipladenia_wb_area,excepted_endpoints,720
+dipladenia_wb_area,exceptions,14
+dipladenia_wb_area,hold_slack_ns,0.00999
+dipladenia_wb_area,max_delays_ns,0.833
+dipladenia_wb_area,period_ns,0.833
+dipladenia_wb_area,power_mw,67.0357
+dipladenia_wb_area,setup_slack_ns,0.022049
+dipladenia_wb_area,synth_cells,27301
+dipladenia_wb_area,timed_endpoints,33656
+dipladenia_wb_area,wire_length_um,324067
 dipladenia_wb_eco1,bench_pixels_per_cycle,1.9977
 dipladenia_wb_eco1,cell_area_um2,5716.54
 dipladenia_wb_eco1,core_area_um2,31728.4
