@@ -47,7 +47,39 @@ Verdicts
    a2665b6205f6...  lowpower_eco/6_final.def  (release 2.1, as R24)
    fe81af8f1192...  area_eco/6_final.def      (release 2.2, as R25 T6)
 
-RELEASE_RUNS
+- ``signoff run --release``, each configuration with its own output
+  folder and never more than two at a time, all PASS with ``release:
+  true`` and nothing not run:
+
+  - ``dipladenia_wb_area`` (R26, after the record run): 30 passed
+  - ``dipladenia_wb_lowpower`` (R26 second checkout): 30 passed
+  - ``dipladenia_wb_1200mhz``: 30 passed
+  - ``dipladenia_wb_eco2``: 30 passed
+  - ``dipladenia_wb_spare``: 30 passed
+  - ``dipladenia_wb_eco1``: 30 passed
+  - ``dipladenia_wb``: 29 passed
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        6 of 6 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_pixels_per_cycle=1.9974 synth_cells=27301 die_area_um2=32361
+            core_area_um2=30793 cell_area_um2=5587.7 wire_length_um=3.2407e+05
+            power_mw=67.036 period_ns=0.833 setup_slack_ns=0.022049
+   SIGNOFF PASS dipladenia_wb_area: 30 passed; not applicable: antenna,
+            rebuilt, levels, faults
+
+- ``.ci/run`` in a fresh clone of 5ae48d6 with an empty ``HOME``, only
+  ``PATH`` in its environment and an empty build folder: exit 0 after
+  5,049 s, beside the release runs (R24's took 2,846 s on an idle
+  machine). It ran release 2.2's lock and design checks, the LEF
+  comparison by edge and order with its 11 damage cases, and the
+  floorplan check with its three failure cases, the new off-chain case
+  among them.
 
 Release 2.1 against release 2.2
 -------------------------------
