@@ -339,7 +339,7 @@ read-back, D DEF comparison of the metal-only stage.
 Release 2.0's figures come from run R21, ``make grade`` from a clean
 checkout of commit a72253c (``runs/r21_grade_clean.rst``), each against
 release 2.0's limits. Release 2.0 (ID 0x5742_0200) passed ``signoff run
---release`` in R21 and R24.
+--release`` in R21, R24 and R26.
 
 =================================  ===========================  ============================  ====
 Target                             Limit                        Release 2.0 (R21)             From
