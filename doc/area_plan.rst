@@ -55,8 +55,21 @@ check's 0.5%. The next smaller grid die, 218.16 x 146.88 um, is no longer
 
 Synthesis settings that cut area without an RTL change (the ``clk_cfg``
 register port and other units off the critical paths synthesized at
-200 MHz) were not tried for this release. The outline follows from release
-2.1's netlist as it stands.
+200 MHz) were not run for this release, because on this grid no such
+setting can move the outline. The next smaller 3:2 die, 99 x 66 steps
+(213.84 x 142.56 um), has a core of 209.52 x 138.24 um = 28,964 um2, which
+holds at most 15,785 um2 at 54.5%: 3,332 um2 of standard cells beside the
+macros, 883 um2 (21%) less than the 4,215 um2 of the netlist. The units
+off the ``clk_core`` critical paths hold 573.6 um2 as synthesized
+(register port 153.8, settings crossing 238.3, panel FIFO 116.4, chroma
+decimator 36.4, panel output 28.7; ``cell_count.txt`` of release 2.1's
+synthesis), registers included, so even their removal would not reach it.
+Off the 2.16 um grid, on the row and site grid alone (sides in steps of
+0.54 and 0.81 um), one step smaller, 219.51 x 146.34 um (32,123 um2),
+would start at 54.54%, 0.04 points over the band: a synthesis saving of
+12 um2 would bring it in, for a die 238 um2 (0.7%) smaller. That outline
+gives up the shared grid of macro and row origins, and was not tried. The
+outline follows from release 2.1's netlist as it stands.
 
 Pins
 ----
@@ -223,10 +236,14 @@ Units along the data flow
 -------------------------
 
 Beats enter on the west edge, pass the pixel input, and split into the
-panel path (east, through the chroma decimator to the panel FIFO) and the
-writeback path (colour converter, packer, word writer, banks). The drain
-reads the banks north into the drain FIFO, and the AXI master sends the
-words out on the north edge.
+panel path (east, from the pixel input straight to the panel FIFO) and the
+writeback path (colour converter, chroma decimator, packer, word writer,
+banks), as the block plan's data flow shows (*Dipladenia-WB block plan*,
+Data flow). The drain reads the banks north into the drain FIFO, and the
+AXI master sends the words out on the north edge. (The first version of
+this section put the chroma decimator on the panel path; trial T7 of run
+R27 showed it following the converter, and the RTL feeds it from the
+converter.)
 
 .. list-table:: Where each unit belongs
    :header-rows: 1
@@ -235,7 +252,7 @@ words out on the north edge.
      - place
    * - pixel input
      - the west strip at the blender pins
-   * - colour converter
+   * - colour converter, chroma decimator
      - north of the bank row, between the pixel input and the packer
    * - pixel packer, word writer, frame admission
      - in and beside the bank channels, since each word goes to one
@@ -244,7 +261,7 @@ words out on the north edge.
      - between the bank row and the drain FIFO
    * - AXI master, burst tracker, descriptor FIFO
      - the north strip and around the drain FIFO
-   * - panel FIFO write side, chroma decimator, panel output
+   * - panel FIFO write side, panel output
      - the east edge at the panel FIFO
    * - register port, settings, scan logic
      - the south band and the south pins
@@ -260,6 +277,55 @@ from ``bl_ready`` (+24.3 ps), the worst setup paths of that layout run
 from the pixel input into the converter's multipliers (+38.6 ps at SS),
 and none limits a release figure. We leave the placer unguided unless a trial shows a measured gain,
 and judge the layout from the picture and the worst paths.
+
+Trial T7 of run R27 measured that gain. It held the 8,906 cells of the
+converter (1,342 um2) in a box north of banks 0 to 2, 8.64 to 75.6 um
+across and 97.2 to 142.56 um up (44% filled by them), during global
+placement alone (``flow/unit_region.tcl``, taken off again by
+``flow/unit_region_release.tcl`` before repair and legalisation), and ran
+through global routing (``make area-trial-region``). Against release 2.2's
+own layout at the same stage (R27's clean run, the same as R26's):
+
+.. list-table:: Trial T7 against the unguided layout, at global routing
+   :header-rows: 1
+
+   * - figure
+     - unguided (R27)
+     - converter north-west (T7)
+   * - wire length after global placement (HPWL)
+     - 270,920 um
+     - 283,791 um (+4.8%)
+   * - estimated wire length after detailed placement
+     - 298,983 um
+     - 316,585 um (+5.9%)
+   * - global route wire length
+     - 392,384 um
+     - 426,581 um (+8.7%)
+   * - overflowing gcell edges
+     - 10
+     - 33
+   * - setup, worst at SS, after detailed placement (ideal clocks)
+     - +26.9 ps
+     - +21.9 ps
+   * - setup, worst at SS, after global routing
+     - +10.4 ps
+     - +11.8 ps
+   * - hold buffers after global routing
+     - 1,021
+     - 1,325
+   * - cells
+     - 38,363
+     - 38,629
+
+With the converter in the north-west the decimator and the packer follow
+it (unit centres at 63 and 77 um across, against 189 and 190 unguided), the
+pixel input moves west (62 against 115 um), and the panel path, which runs
+from the pixel input to the panel FIFO at the east edge, grows by the
+54 um that the pixel input's centre moves; the AXI master and the
+descriptor FIFO move east. Setup loses 5.0 ps after placement and gains
+1.4 ps after global routing, while the wire length, the overflow and the
+hold buffers all grow (``scripts/trial_compare.py`` on both variants). No figure gains, so the placer
+stays unguided.
 
 Clock schedule
 --------------

@@ -96,3 +96,24 @@ area-place-report:
 area-final-report:
 	$(AREA_FLOW) FLOW_VARIANT=$(AREA_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	  RUN_LOG_NAME_STEM=7_2_eco_report REPORT_STAGE=6_final
+
+# TRIAL T7 (run R27, doc/area_plan.rst, Units along the data flow)
+# The colour converter held north of banks 0 to 2 during global placement
+# alone, through global routing, in a variant of its own with 4 threads as
+# it ran. The comparison reads both variants' stage metrics.
+AREA_T7_VARIANT = area_t7
+AREA_T7_REGION  = u_color_converter,8.64,97.2,75.6,142.56
+.PHONY: area-trial-region area-trial-region-report
+area-trial-region:
+	$(MAKE) --no-print-directory area-grt AREA_VARIANT=$(AREA_T7_VARIANT) \
+	  AREA_FLOW_ARGS="NUM_CORES=4 PRE_GLOBAL_PLACE_TCL=$(abspath flow/unit_region.tcl) \
+	  POST_GLOBAL_PLACE_TCL=$(abspath flow/unit_region_release.tcl) \
+	  UNIT_REGION_NEXT=$(abspath flow/spare_global_place.tcl) UNIT_REGION=$(AREA_T7_REGION)"
+
+area-trial-region-report:
+	python3 scripts/trial_compare.py --logs $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN) $(AREA_VARIANT) $(AREA_T7_VARIANT)
+	for variant in $(AREA_VARIANT) $(AREA_T7_VARIANT); do \
+	  $(AREA_FLOW) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(abspath scripts/unit_centroids.tcl) RUN_LOG_NAME_STEM=5_1_unit_centroids \
+	    CENTROID_ODB=$(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$$variant/5_1_grt.odb || exit 1; \
+	done
+
