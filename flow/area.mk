@@ -117,3 +117,22 @@ area-trial-region-report:
 	    CENTROID_ODB=$(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$$variant/5_1_grt.odb || exit 1; \
 	done
 
+# HOLD BUFFERS AT THE MACRO INPUTS (run R27)
+# The hold buffers in front of each macro input, and the worst hold path into
+# each macro bus at FF in func, on the final layouts of releases 2.1 and 2.2.
+# The paths are timed in the layout tool's timer, which compares the two
+# layouts alike; OpenROAD stopped with a crash reading the path ends'
+# properties.
+MACRO_HOLD_VARIANTS ?= $(LOWPOWER_ECO_VARIANT) $(AREA_ECO_VARIANT)
+.PHONY: area-macro-hold
+area-macro-hold:
+	for variant in $(MACRO_HOLD_VARIANTS); do \
+	  results=$(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$$variant; \
+	  test -f $$results/6_final.def || { echo "macro hold: no final layout of $$variant"; exit 1; }; \
+	  $(FLOW) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(abspath scripts/hold_by_macro.tcl) RUN_LOG_NAME_STEM=7_3_hold_by_macro \
+	    HOLD_ODB=$$results/6_final.odb || exit 1; \
+	  $(FLOW) FLOW_VARIANT=$$variant NUM_CORES=1 run \
+	    RUN_SCRIPT=$(abspath scripts/macro_hold_paths.tcl) RUN_LOG_NAME_STEM=7_3_macro_hold_paths \
+	    MACRO_HOLD_LIBS=FAST_LIB_FILES MACRO_HOLD_DEF=$$results/6_final.def MACRO_HOLD_SPEF=$$results/6_final.spef \
+	    MACRO_HOLD_SDC=$(abspath $(GRADE_SDC)) || exit 1; \
+	done
