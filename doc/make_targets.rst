@@ -336,6 +336,14 @@ Target                            Result
 ``area-lef-check``                release 2.2's LEF against release 1.0's pins by edge and order
 ``area-ready-bound-netlist``      the ready bound's test on release 2.2's final netlist
 ``area-image``                    ``doc/layout_area.png``, with every cell in its unit
+``area-trial-region``             trial T7: the colour converter held north of banks 0 to 2
+                                  during global placement, through global routing (variant
+                                  ``area_t7``)
+``area-trial-region-report``      T7's stage figures against the variant ``area``, and both
+                                  layouts' unit centres
+``area-macro-hold``               the hold buffers at each macro input and the worst hold path
+                                  into each macro bus at FF, on the final layouts of releases
+                                  2.1 and 2.2
 ``power-table-area``              ``doc/power_table_area.rst`` from release 2.2's sign-off run
 ``test-lef-order``                the LEF comparison by edge and order and its failure cases,
                                   which CI runs

@@ -48,6 +48,8 @@ R24        release       +13.8   0     +10.2  3         0    5,585    35,407  ``
 R25 T2     sign-off      +22.1   0     +10.8  3         0    5,596    35,417  ``r25_area_trials.rst``
 R25 T6     sign-off      +19.5   0     +10.7  10        0    5,588    35,233  ``r25_area_trials.rst``
 R26        release       +19.5   0     +10.7  10        0    5,588    35,233  ``r26_area_clean.rst``
+R27 T7     global route  +11.8   0     +7.2   33        \-   \-       \-      ``r27_area_rebuild.rst``
+R27        release       +19.5   0     +10.7  10        0    5,588    35,233  ``r27_area_rebuild.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -113,7 +115,12 @@ the blender group re-planned (T4), repeaters on every far clock pin (T5)
 and on those behind gates only (T6). R26 is ``make area`` and the layouts
 of releases 1.0 to 2.1 from two clean checkouts of one commit, which
 rebuilt T6 and the earlier releases unchanged, and its record run wrote
-the release 2.2 rows of ``signoff.csv``.
+the release 2.2 rows of ``signoff.csv``. R27 repeated R26 from clean
+checkouts on a replaced machine, with every final DEF unchanged, and ran
+trial T7 (a region for the colour converter, through global routing,
+whose WNS and hold are the flow's at that stage; with no detailed route
+it has no DRC, area or cell figure) and the trace of the macro inputs'
+hold buffers.
 
 Release figures
 ---------------

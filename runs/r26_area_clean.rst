@@ -205,7 +205,7 @@ Figures that got worse
   38 more. The bank group is 2.3 ps earlier at SS and 0.8 ps at FF than in
   release 2.1, and the panel FIFO's read clock now passes a repeater.
   Which of these, or the new placement, sets the macro inputs' count was
-  not traced. The hold buffers' power fell from 314.3 to 312.9 uW.
+  not traced here; R27 traced it. The hold buffers' power fell from 314.3 to 312.9 uW.
 - Static drop, 1.50% to 1.72% on the worst rail: the smaller core loses the
   easternmost VSS strap on M9 and the top VSS strap on M8, and the cells
   stand 5% denser under the same bumps.
@@ -221,5 +221,7 @@ What failed or went unchecked
   releases compare figures with the record; write it in a run of your
   own"); the record and the release were then run apart.
 - The placer was not guided, and no trial measured whether a region for
-  the colour converter nearer the pixel input would gain.
-- Synthesis settings that cut area were not tried.
+  the colour converter nearer the pixel input would gain (R27's trial T7
+  measured it: no figure gained).
+- Synthesis settings that cut area were not tried (the plan now shows why
+  none can reach the next smaller outline on its grid).
