@@ -72,7 +72,9 @@ Verdicts
 
 - ``.ci/run`` in the third checkout: exit 0 after 6,495 s, beside three
   sign-off runs and the layouts (R26's took 5,049 s under a lighter load,
-  R24's 2,846 s on an idle machine).
+  R24's 2,846 s on an idle machine). Once T7's targets and the macro
+  report were committed, a fresh clone of e8ce358 ran ``.ci/run`` the
+  same way alone on the machine: exit 0 after 3,334 s.
 
 T7: a region for the colour converter
 -------------------------------------
