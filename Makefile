@@ -953,5 +953,9 @@ area:
 
 -include scripts/lef_order.mk
 
+# RELEASE 2.3 METAL-ONLY REVISION
+# The panel clear hold made from release 2.2's spare cells (flow/eco3.mk).
+-include flow/eco3.mk
+
 -include scripts/power_table.mk
 -include tests/lockstep/lockstep.mk

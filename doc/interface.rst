@@ -124,8 +124,9 @@ has finished the bursts it issues, and the panel FIFO's). Those clears also
 wait for a ``rst_fab_n`` or ``rst_pix_n`` that is held at the time, so
 ``bl_ready`` then rises only some 30 to 50 ns after that reset ends. A clear
 that ``rst_fab_n`` or ``rst_pix_n`` starts once the core reset's own clears
-have ended does not hold ``bl_ready`` (see Resets). Otherwise it follows the
-settings of the frame in progress:
+have ended does not hold ``bl_ready`` (see Resets), except in release 2.3
+(Panel clear hold, below). Otherwise it follows the settings of the frame in
+progress:
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,42 @@ settings of the frame in progress:
    * - 0
      - 0
      - always high; beats are accepted and discarded
+
+Panel clear hold
+~~~~~~~~~~~~~~~~
+
+From release 2.3, no beat of a frame for the panel is accepted while the
+panel FIFO clears. The write side's clear request reaches ``clk_core`` at
+most one ``clk_pix`` cycle and four ``clk_core`` cycles after ``rst_pix_n``
+is asserted, or at ``rst_core_n``. From that edge the panel FIFO discards
+every write, and the clear is under way from the next edge until one edge
+after the request falls, whoever started it. In release 2.3:
+
+- ``bl_ready`` is low while the clear is under way and the active set or a
+  pending set that has reached ``clk_core`` has the panel on. The hold
+  stalls every beat in that case, not only the next first beat, and it
+  comes on top of the table above. With the panel off in both sets,
+  writeback goes on through the clear as before.
+- A first beat accepted in the cycle before the clear is under way, or
+  during it, does not take a pending set that has the panel on. During the
+  clear such a beat can only be accepted in the cycle in which that set
+  reaches ``clk_core``. The frame runs with the active set, and the pending
+  set stays pending for the first frame start after the clear.
+- So the panel receives every accepted beat of a frame whose set (the
+  pending set that its first beat takes, or else the active set) has the
+  panel on and whose first beat is accepted after the request reaches
+  ``clk_core``, ``bl_sof`` first.
+- A frame is in progress at the panel if its first beat was accepted no
+  later than the edge at which the request reaches ``clk_core``. As in
+  every release, ``rst_pix_n`` cuts it: the beats that the panel FIFO holds
+  and those accepted until that edge are discarded, the hold then stalls
+  the rest, and the panel receives the rest of the frame after the clear,
+  from a beat without ``bl_sof``.
+
+Releases 1.0 to 2.2 have no such hold: a frame whose pending set turns the
+panel on while the clear is under way is accepted with the settings of the
+frame before it, and can lose its first beats, ``bl_sof`` included, at the
+panel (Resets).
 
 With the panel off, ``bl_ready`` falls at most 4 cycles after the accepted
 beat that takes the write buffer's free count below the frame's ready
@@ -430,6 +467,8 @@ acknowledged as usual.
        1.3's function, reads 0x5742_0200, and release 2.1, release 2.0's
        function with register clock gating, reads 0x5742_0201, and so
        does release 2.2, release 2.1 laid out at a smaller outline.
+       Release 2.3, release 2.2 with the panel clear hold made from its
+       spare cells, reads 0x5742_0203.
      - 
      - RO
      -
@@ -511,9 +550,18 @@ logic behind it is in reset.
    * - ``rst_pix_n``
      - ``pn_valid`` low, the panel FIFO is emptied. With the panel live,
        ``bl_ready`` is low until the handshake completes. Writeback goes on,
-       unless a core reset's clears are waiting for the panel (Ready). A
-       frame whose pending set turns the panel on while this clear is under
-       way can lose its first beats, SOF included, at the panel.
+       unless a core reset's clears are waiting for the panel (Ready). In
+       releases 1.0 to 2.2, a frame whose pending set turns the panel on
+       while this clear is under way can lose its first beats, SOF
+       included, at the panel. In release 2.3, ``bl_ready`` is also low
+       during the clear while a pending set that has reached ``clk_core``
+       has the panel on, so such a frame waits for the end of the clear and
+       reaches the panel whole, SOF first (Panel clear hold). The same holds
+       in release 2.3 for a ``rst_pix_n`` asserted during the clears of a
+       core reset, before, with or after ``rst_core_n``: ``bl_ready`` rises
+       only once the core reset's clears and any panel FIFO clear under way
+       with a panel-on set have ended. A frame in progress at the panel when
+       ``rst_pix_n`` is asserted is cut in every release.
    * - ``rst_cfg_n``
      - registers to their reset values, ``cfg_ack``, ``cfg_rdata`` and
        ``cfg_irq`` low, UPDATE_PENDING 0. Running frames keep their settings.

@@ -18,6 +18,8 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--expect-changed", help="file of the sinks that must differ without the edits")
 parser.add_argument("--report", help="file for the list of differing sinks")
 parser.add_argument("--min-sinks", type=int, default=1000, help="common sinks below which the names did not match")
+parser.add_argument("--clone", action="append", default=[],
+                    help="SPARE=REGISTER: a spare flop of the edits that copies a register of the target")
 arguments = parser.parse_args()
 
 
@@ -222,7 +224,18 @@ def bus_bit(name):
     return word
 
 
+CLONES = {}
+for item in arguments.clone:
+    spare, _, original = item.partition("=")
+    if not spare or not original:
+        fail(f"cannot read --clone {item}")
+    CLONES[spare] = original
+
+
 def state(name):
+    register, _, pin = name.partition("/")
+    if register in CLONES:
+        name = f"{CLONES[register]}/{pin}"
     if name in held:
         return held[name]
     if name.endswith("/QN"):
@@ -275,6 +288,21 @@ if arguments.edits:
     print(f"eco cones: with {start.edits} edits from {arguments.edits}, {len(differing)} sinks differ")
     for sink in differing:
         print(f"  differs: {sink}")
+    # A clone's next state must be its register's, since both take the same state.
+    target = Netlist(arguments.target)
+    for spare, original in CLONES.items():
+        spare_sink = f"{spare}/D"
+        original_sink = f"{original}/D"
+        if spare_sink not in start.sinks:
+            fail(f"clone {spare} has no D input in the edited start netlist")
+        if original_sink not in target.sinks:
+            fail(f"clone {spare} copies {original}, which the target does not hold")
     if differing:
         fail(f"{len(differing)} sinks differ after the edits")
+    for spare, original in CLONES.items():
+        spare_sink = f"{spare}/D"
+        original_sink = f"{original}/D"
+        if start.value(start.sinks[spare_sink], state) != target.value(target.sinks[original_sink], state):
+            fail(f"clone {spare} does not follow {original}")
+        print(f"eco cones: clone {spare} follows {original}")
     print("eco cones: PASS every common sink agrees after the edits")

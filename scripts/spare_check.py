@@ -277,14 +277,14 @@ def read_sites(path):
 
 
 def read_used(path):
-    names = []
+    names = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split("#")[0].split()
         if not words:
             continue
-        if len(words) != 1 or words[0] in names:
+        if words[0] in names or len(set(words[1:])) != len(words) - 1:
             raise Unreadable(f"{path} line {number}: cannot read '{line.strip()}'")
-        names.append(words[0])
+        names[words[0]] = set(words[1:])
     if not names:
         raise Unreadable(f"{path} lists no spare cells")
     return names
@@ -345,7 +345,7 @@ def main():
         planned_regions = read_mix(arguments.regions)
         masters = read_lef(arguments.lef)
         record = read_sites(arguments.sites)
-        used = read_used(arguments.used) if arguments.used else []
+        used = read_used(arguments.used) if arguments.used else {}
         units, components, nets = read_def(arguments.def_file)
     except Unreadable as error:
         fault(str(error))
@@ -383,6 +383,7 @@ def main():
         if found_regions.get(region, 0) != planned_regions.get(region, 0):
             fault(f"region {region} has {found_regions.get(region, 0)} groups, the plan {planned_regions.get(region, 0)}")
 
+    kept_tied = used
     used = set(used)
     for name in sorted(used - set(spares)):
         fault(f"{name} is listed as used but is not a recorded spare cell")
@@ -458,6 +459,8 @@ def main():
         if any(owner == name for owner, _ in ties.get(group, ())):
             fault(f"{name} ({group}) is listed as used, but tie cells are not used by a change")
             continue
+        for pin in sorted(kept_tied[name] - set(masters[present[name]["master"]]["pins"])):
+            fault(f"{name} ({group}, used) has no pin {pin} to keep on its tie")
         for pin, data in sorted(masters[present[name]["master"]]["pins"].items()):
             if data["use"] not in ("SIGNAL", "CLOCK"):
                 continue
@@ -469,7 +472,13 @@ def main():
             drivers = [(owner, other) for owner, other in nets[net] if direction(owner, other) in ("OUTPUT", "INOUT")]
             loads = [(owner, other) for owner, other in nets[net]
                      if (owner, other) != (name, pin) and direction(owner, other) in ("INPUT", "PORT")]
-            if data["direction"] == "INPUT":
+            if data["direction"] == "INPUT" and pin in kept_tied[name]:
+                # A pin that the change leaves unused (a spare flop's scan pins)
+                # stays on its own group's tie.
+                if len(drivers) != 1 or drivers[0] not in ties.get(group, ()):
+                    driven = ", ".join(text(*pin) for pin in drivers) or "nothing"
+                    fault(f"{label} is listed as kept on its tie, but is on net {net}, driven by {driven}")
+            elif data["direction"] == "INPUT":
                 if len(drivers) != 1 or drivers[0][0] in spares and drivers[0][0] not in used:
                     driven = ", ".join(text(*pin) for pin in drivers) or "nothing"
                     fault(f"{label} is on net {net}, driven by {driven}, not by one cell of the design")
