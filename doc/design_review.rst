@@ -1046,3 +1046,144 @@ Cases that passed, with the review's evidence:
   and 89.4 um2 under the goal, starting at 54.13%. No other 3:2 grid die
   lies within the check's band (the next sizes start at 57.55% and
   51.01%).
+
+Release 2.3 review
+------------------
+
+The release 2.3 change plan (*Dipladenia-WB release 2.3 change plan*), the
+panel clear hold made from release 2.2's spare cells, was read against the
+requirements, the specification (Ready, Panel clear hold, Resets), release
+1.2's spare plan, release 2.2's area plan, the patched RTL and the
+pre-route timing tables. Every net and cell of the spare map was looked up
+in release 2.2's final netlist and DEF for its driver, loads, wiring layers
+and place, and the logic of each reconnected gate was worked out from the
+pins. A bench of the review on the patched RTL (full block, simulator,
+frames of 32 beats, panel ready always high) swept a first beat over the
+cycles around a ``rst_pix_n`` clear with the panel on (22 runs), and an
+UPDATE that turns the panel on over the whole clear with writeback off and
+on in the active set (67 runs each). The ``rst_pix_n`` orders against a core
+reset, ``rst_cfg_n`` and the ready bound were worked through on the RTL and
+not simulated. The layout flow, the cone comparison, the equivalence and
+sign-off were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The guarantee is one cycle out. With the panel on, a first beat
+       whose handshake falls in the first cycle of the clear request (the
+       edge after the request reaches ``clk_core``) is accepted, because
+       ``bl_ready`` was decided a cycle earlier, and its panel FIFO write
+       lands in the clear. The panel received 31 of its 32 beats, from
+       beat 1 without ``bl_sof``. The specification counts that frame as
+       accepted after the request and so as delivered whole. The
+       specification also names "the cycle before the clear is under way"
+       and "the cycle in which that set reaches ``clk_core``" where the RTL
+       blocks the take for handshakes in the cycles from one before the
+       request to two before its end, and for both the handshake before
+       and the one in the cycle in which ``pending_q`` rises.
+     - medium
+     - Restate the Panel clear hold section in handshake cycles, with the
+       request high from cycle c to f - 1: beats handshaked up to cycle c
+       belong to the cut frame, a first beat handshaked in cycles c - 1 to
+       f - 2 does not take a pending set with the panel on, and delivery
+       is guaranteed from cycle c + 1. Driving the hold from the request's
+       next state would close the cycle but does not fit the ``bl_ready``
+       path in a metal-only change.
+     - directed test that sweeps the first beat from c - 4 to c + 6
+   * - M2
+     - The plan counts 30 changed nets (12 new, 8 that gain a load, 4
+       that lose a pin and 6 tie nets) and says that sign-off's
+       ``nets_rerouted`` goal holds that count, but the revision's
+       configuration sets ``max = 29``.
+     - medium
+     - Count the nets from the stage's net list and set the goal and the
+       plan to the same figure.
+     - ``make eco3-layout`` net list; sign-off goal ``nets_rerouted``
+   * - M3
+     - Nothing checks the result of the fix. The lockstep bench compares
+       release 2.3 with release 2.2 only until the hold first acts and then
+       stops comparing. The locked bench is release 2.2's. When the review
+       read the sources, ``flow/eco3.mk`` included
+       ``tests/panel_clear/panel_clear.mk``, which did not exist. A bench
+       patch and its failure cases appeared later and were not reviewed.
+     - medium
+     - Add the directed test: frame starts and a panel-on UPDATE swept
+       through a ``rst_pix_n`` clear, and ``rst_pix_n`` before, with and
+       after ``rst_core_n`` and after the core reset's panel FIFO clear.
+       It checks that every frame whose set has the panel on reaches the
+       panel whole, ``bl_sof`` first, and which frame takes the set. Run
+       it in ``eco3-function``.
+     - the new test in ``make eco3-function``
+   * - M4
+     - The copy ``spare53_sdfhx1_1`` is a clone in functional mode only.
+       In scan shift the request flop takes its SI and the copy, with SE
+       tied low, keeps taking ``_045_``, so the two differ until the first
+       functional edge, and the copy is a non-scan flop for ATPG. Its D
+       is then a live shift-mode endpoint, launched on leaf 78 and
+       captured on leaf 42, and no plan table times it in shift. The
+       "as below" rows give no such figure.
+     - low
+     - Say in the plan that the clone holds with ``scan_en`` low, which
+       the equivalence's scan hold gives, and that ATPG must model the
+       copy as a non-scan cell. Add ``spare53_sdfhx1_1/D`` to the shift
+       run's endpoints.
+     - sign-off ``hold/shift/FF``; ATPG
+   * - M5
+     - "Each new path adds delay where hold was already met" does not
+       hold. Hold at FF falls into ``pending_q`` from +40.8 to +33.2 ps,
+       because the OAI22 takes ``net1383`` ahead of the inverter
+       ``_5253_``. Through ``_1529_/A`` it falls from +148.7 to +143.8 ps.
+       From the copy to ``pending_q`` it is +42.8 ps. The shift hold of
+       ``rdata_q[1]`` (+25.8 ps) is the path of ``rdata_q[10]``, which the
+       pattern ``rdata_q?1?*`` also matches.
+     - low
+     - Reword. Every figure is positive, so no hold buffer is needed.
+       Take the ``rdata_q[1]`` figures from a run through the changed pin.
+     - sign-off ``hold/func/FF`` and ``hold/shift/FF`` on the routed
+       revision
+   * - M6
+     - While ``rst_pix_n`` is held, a pending set with the panel on holds
+       ``bl_ready`` low, which also stops writeback-only frames. Software
+       cannot take the set back, because UPDATE is ignored while it is
+       pending and ``rst_cfg_n`` leaves the pending bank. Only the end of
+       the panel reset or a core reset ends it. The ``rst_pix_n`` row
+       still says that writeback goes on.
+     - low
+     - No RTL change. State in the ``rst_pix_n`` row and the integration
+       notes that writeback waits for the end of the panel reset in that
+       case, so the panel should leave reset before an UPDATE turns it on.
+     - specification review; the new test with a long ``rst_pix_n``
+
+Cases that passed:
+
+- Each reconnected gate gives the plan's term. ``_1351_`` is the QN of
+  ``pending_settings[239]`` (the panel enable), ``_3623_`` its inverse,
+  ``_0245_`` is ``pending_q``, ``_0804_`` is the frame's panel enable,
+  ``_3879_`` is the inverse of ``net1383``, and the OA331 ``_1729_`` and
+  OR3 ``_4661_`` are the only gates that decode the take from
+  ``pending_q``. The request flop's D ``_045_`` holds its synchronous set,
+  so the copy also follows it through reset.
+- Every named net exists with the stated driver. The nets that lose a pin
+  keep their other loads or gain the spare's input (``_3064_`` keeps an
+  inverter and an SI, ``_3879_`` four loads), have no wiring above M4,
+  and leave no cell without a load. Each tie net keeps its TIEHI or TIELO
+  cell and other loads (``spare53_low`` 15 of 26, with SE and SI).
+- The places in the DEF match the plan (the copy 107 um west of the
+  request, the hold's NOR2 19 um north of the guard), and every figure of
+  the plan's timing table equals its pre-route table.
+- With writeback off and on in the active set and a panel-on set reaching
+  ``clk_core`` anywhere from 7 cycles before the clear to 12 after its
+  end, the first frame start after the clear took the set and the panel
+  received all 32 beats, ``bl_sof`` first, in every run.
+- The hold only lowers ``bl_ready``, so the 4-cycle bound with the panel
+  off is unchanged. A core reset clears both sets, so the hold acts after
+  it only once a new set has reached ``clk_core``. A ``rst_pix_n`` that
+  meets the end of a clear drops the request for one cycle, which acts as
+  a new clear and falls under M1.

@@ -146,7 +146,11 @@ by the BUFx8 of group spare30 beside the request, and its clock is the
 take the same next state at the same edge from reset on, so sign-off's
 equivalence takes the copy as a cloned register, and ``eco_cones.py
 --clone`` checks the same. The copy's scan pins stay on its group's tie, so
-it captures in every mode and is on no chain.
+it captures its functional D in every mode and is on no chain. It is a
+clone only with ``scan_en`` low: in scan shift the request flop takes its
+scan input and the copy does not, so the two differ until the first
+functional edge. ATPG must model the copy as a non-scan flop, and its D is
+timed in ``shift`` as well (table below).
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +251,9 @@ session). Every net that release 2.2's extraction holds keeps its extracted
 parasitics, and the new nets are estimated from the placement. A first
 timing with every net estimated from the placement misplaced the clock tree
 by up to 75 ps and was not used. In ``func`` the search runs through the
-output of each spare. In ``shift`` it runs to the changed registers. Slack
-in ps, release 2.2 under the same estimate in parentheses:
+output of each spare. In ``shift`` it runs to the changed registers, the
+copy's D included. Slack in ps, release 2.2 under the same estimate in
+parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +273,11 @@ in ps, release 2.2 under the same estimate in parentheses:
      - +27.8 (+27.9)
      - as below
      - as below
-   * - clear copy D (``spare30_bufx8_1``)
-     - +335.5
-     - +98.8
-     - as below
-     - as below
+   * - clear copy D (``spare53_sdfhx1_1/D``)
+     - +335.5 (none)
+     - +98.8 (none)
+     - +9,227.5 (none)
+     - +98.8 (none)
    * - ``bl_ready`` D, through ``_1529_/A``
      - +177.0 (+225.8)
      - +143.8 (+148.7)
@@ -292,10 +297,12 @@ in ps, release 2.2 under the same estimate in parentheses:
      - +1,867.6 (+1,905.4)
      - +119.4 (+107.0)
      - +4,946.6 (+4,984.4)
-     - +25.8 (+25.8)
+     - +26.8 (+26.8), its own hold loop
 
 The new term enters ``bl_ready``'s cone at the AND4 in front of its flop,
 so the port path (flop clock to ``bl_ready``) is unchanged and keeps
-release 2.2's +22.0 ps at sign-off. Each new path adds delay where hold was
-already met, and no new path needs a spare buffer for hold. The routed
-figures are in the run record.
+release 2.2's +22.0 ps at sign-off. Hold falls on two paths: into
+``pending_q`` from +40.8 to +33.2 ps at FF, because the OAI22 takes
+``net1383`` ahead of the inverter ``_5253_``, and through ``_1529_/A`` from
++148.7 to +143.8 ps. Every figure stays positive, so no new path needs a
+spare buffer for hold. The routed figures are in the run record.

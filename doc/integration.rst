@@ -42,7 +42,15 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 2.2 is the current release. It is handed over from its own
+Release 2.3 is the current release, a metal-only revision of release 2.2
+that goes into release 2.2's slot. It is handed over from its own layout:
+``make eco3-handoff`` writes the views into ``build/handoff_eco3``, ``make
+eco3-handoff-check`` reads them back, and ``make eco3-lef-check`` holds the
+LEF's pins to release 1.0's names, directions, layers, edges and order.
+Its outline, pins, cells, places and base layers are release 2.2's, and
+the changes are below (Release 2.3 changes).
+
+Release 2.2 is handed over from its own
 layout: ``make area-handoff`` writes the views into ``build/handoff_area``,
 ``make area-handoff-check`` reads them back, and ``make area-lef-check``
 requires the LEF's pins to keep release 1.0's names, directions, layers,
@@ -494,6 +502,42 @@ its final layout, follow.
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: end
 
+Release 2.3 changes
+-------------------
+
+Release 2.3 is release 2.2 with the panel clear hold (*Dipladenia-WB
+release 2.3 change plan*). The ID reads 0x5742_0203, so software can tell
+it from releases 2.1 and 2.2 (0x5742_0201). For the chip:
+
+- While the panel FIFO clears after ``rst_pix_n`` (or ``rst_core_n``),
+  ``bl_ready`` is now also low when the active set or a pending set has the
+  panel on, so a frame for the panel no longer loses its first beats. With
+  a panel-on set pending, writeback stalls until ``rst_pix_n`` ends and its
+  clear completes, so the panel should leave reset before software turns
+  it on with UPDATE. A frame start in the clear leaves a panel-on set
+  pending for the first frame after it (*Dipladenia-WB interface*, Panel
+  clear hold).
+- The die, pins, supply straps, cells and their places, the clock tree
+  but one new sink, and every base layer are release 2.2's. Seven masks
+  change: M1, V1, M2, V2, M3, V3 and M4. M5 to M9 and V4 to V8 are
+  release 2.2's, so the chip's wiring over the block does not change.
+- Twelve spare cells are connected, among them a spare flop that copies
+  the panel FIFO's clear request beside the input stage. It is on no scan
+  chain and captures its functional input in every mode, so ATPG must model
+  it as a non-scan flop. Test patterns must be made anew, since the capture
+  values of the changed cones differ, and so must every view. The chains
+  are release 2.2's.
+- The worst setup path at SS moves from the ``bl_ready`` port (+22.0 ps,
+  unchanged) to the settings take into the input stage's line counter
+  (*Dipladenia-WB*, Targets and results).
+
+Release 2.3's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_eco3.rst
+   :start-after: .. integration-tables: pin edges
+   :end-before: .. integration-tables: end
+
 Release 2.2 changes
 -------------------
 
@@ -686,9 +730,23 @@ Known weaknesses
   (*Dipladenia-WB interface*, Frames cut by a core reset). Release 1.0 also
   lost the flag of every frame that a lone ``rst_core_n`` cut before any of
   its bursts reached the AXI side.
-- A frame whose pending set turns the panel on while the clear of a
-  ``rst_pix_n`` is under way can lose its first beats, SOF included, at the
-  panel, in every release (*Dipladenia-WB interface*, Resets).
+- In releases 1.0 to 2.2, a frame whose pending set turns the panel on
+  while the clear of a ``rst_pix_n`` is under way can lose its first beats,
+  SOF included, at the panel (*Dipladenia-WB interface*, Resets). Release
+  2.3 holds such a frame until the clear ends. In every release a frame in
+  progress when ``rst_pix_n`` is asserted is cut.
+- Sign-off's equivalence of release 2.3 with its resynthesis leaves the
+  colour converter's partial-product registers undecided, because the
+  resynthesis builds the converter's products otherwise than release 2.1's
+  run, whose gates the layout keeps. Sign-off's ``rtl`` check of the
+  final netlist against release 2.3's RTL and the cone comparison of the
+  change (``make eco3-cones``) stand in, and the converter's cells are
+  release 2.2's, whose equivalence was proved.
+- Run R25's ``rtl`` check failed once on 60 ``out_pixel`` registers of the
+  converter, whose 1,062 partial products it left unpaired with the RTL's;
+  the failed run's folder held a second, optimised reading of the RTL that
+  the passing runs lack. Its cause was not found. The same netlist passes
+  ``equiv`` against its synthesis and passed ``rtl`` in every later run.
 - Two mutants survive that no port can show: a push into a full token
   queue that no input reaches, and the first flop of the ``clk_fab`` reset
   synchronizer left without its reset. The second only moves the release of

@@ -147,33 +147,39 @@ progress:
 Panel clear hold
 ~~~~~~~~~~~~~~~~
 
-From release 2.3, no beat of a frame for the panel is accepted while the
-panel FIFO clears. The write side's clear request reaches ``clk_core`` at
-most one ``clk_pix`` cycle and four ``clk_core`` cycles after ``rst_pix_n``
-is asserted, or at ``rst_core_n``. From that edge the panel FIFO discards
-every write, and the clear is under way from the next edge until one edge
-after the request falls, whoever started it. In release 2.3:
+From release 2.3, no frame for the panel starts while the panel FIFO
+clears. The FIFO's write side raises its clear request at most one
+``clk_pix`` cycle and four ``clk_core`` cycles after ``rst_pix_n`` is
+asserted, or at ``rst_core_n``, and discards every write from the first
+``clk_core`` cycle in which the request is high until it falls, whoever
+started the clear. Cycles below are ``clk_core`` cycles, and a beat's
+handshake falls in the cycle in which ``bl_valid`` and ``bl_ready`` are both
+high. In release 2.3:
 
-- ``bl_ready`` is low while the clear is under way and the active set or a
-  pending set that has reached ``clk_core`` has the panel on. The hold
-  stalls every beat in that case, not only the next first beat, and it
-  comes on top of the table above. With the panel off in both sets,
-  writeback goes on through the clear as before.
-- A first beat accepted in the cycle before the clear is under way, or
-  during it, does not take a pending set that has the panel on. During the
-  clear such a beat can only be accepted in the cycle in which that set
-  reaches ``clk_core``. The frame runs with the active set, and the pending
-  set stays pending for the first frame start after the clear.
+- ``bl_ready`` is low from the second cycle of the request to the first
+  cycle after it falls while the active set or a pending set that has
+  reached ``clk_core`` has the panel on. The hold stalls every beat in that
+  case, not only the next first beat, and it comes on top of the table
+  above. With the panel off in both sets, writeback goes on through the
+  clear as before. With a panel-on set pending, writeback stalls for as
+  long as the clear lasts, so for as long as ``rst_pix_n`` is held.
+- A first beat whose handshake falls in the cycle before the request or in
+  any cycle of it but the last does not take a pending set that has the
+  panel on. The frame runs with the active set, and the pending set stays
+  pending for the first frame start after the clear. In the request's
+  second cycle and later such a handshake happens only in the cycle in which
+  the set reaches ``clk_core`` or in the cycle before, because ``bl_ready``
+  was decided before the set was seen.
 - So the panel receives every accepted beat of a frame whose set (the
   pending set that its first beat takes, or else the active set) has the
-  panel on and whose first beat is accepted after the request reaches
-  ``clk_core``, ``bl_sof`` first.
-- A frame is in progress at the panel if its first beat was accepted no
-  later than the edge at which the request reaches ``clk_core``. As in
-  every release, ``rst_pix_n`` cuts it: the beats that the panel FIFO holds
-  and those accepted until that edge are discarded, the hold then stalls
-  the rest, and the panel receives the rest of the frame after the clear,
-  from a beat without ``bl_sof``.
+  panel on and whose first beat's handshake falls in the second cycle of
+  the request or later, ``bl_sof`` first.
+- A frame whose first beat's handshake falls in the first cycle of the
+  request or earlier is in progress when the clear starts. As in every
+  release, ``rst_pix_n`` cuts it: the beats that the panel FIFO holds and
+  those whose handshakes fall up to the first cycle of the request are
+  discarded, the hold then stalls the rest, and the panel receives the rest
+  of the frame after the clear, from a beat without ``bl_sof``.
 
 Releases 1.0 to 2.2 have no such hold: a frame whose pending set turns the
 panel on while the clear is under way is accepted with the settings of the
@@ -556,7 +562,8 @@ logic behind it is in reset.
        included, at the panel. In release 2.3, ``bl_ready`` is also low
        during the clear while a pending set that has reached ``clk_core``
        has the panel on, so such a frame waits for the end of the clear and
-       reaches the panel whole, SOF first (Panel clear hold). The same holds
+       reaches the panel whole, SOF first, and writeback stalls meanwhile
+       (Panel clear hold). The same holds
        in release 2.3 for a ``rst_pix_n`` asserted during the clears of a
        core reset, before, with or after ``rst_core_n``: ``bl_ready`` rises
        only once the core reset's clears and any panel FIFO clear under way

@@ -51,7 +51,7 @@ ECO3_PLAN_NEW       = spare30_bufx8_1/Y spare53_sdfhx1_1/QN spare53_bufx2_1/Y sp
 ECO3_PLAN_PINS      = u_pixel_input._1529_/A _4661_/A _4661_/Y u_settings_cdc._1729_/B3 u_register_port._0880_/A \
   u_panel_fifo.u_link_clear.core_clear_req*/QN
 ECO3_PLAN_ENDS      = u_pixel_input.bl_ready*/D bl_ready u_settings_cdc.pending_q*/D u_settings_cdc.ack_q*/D \
-  u_panel_fifo.u_link_clear.core_clear_req*/D u_register_port.rdata_q?1?*/D
+  u_panel_fifo.u_link_clear.core_clear_req*/D spare53_sdfhx1_1/D u_register_port.rdata_q?1??_DFFE_PP_/D
 ECO3_PLAN_RUNS      = $(foreach side,new old,$(foreach mode,func shift,$(foreach corner,slow fast,\
   $(ECO3_PLAN_DIR)/$(side)_$(mode)_$(corner).tsv)))
 

@@ -209,9 +209,12 @@ runs beside it instead of three, passed:
 The failure of the full run did not come back on the same netlist and
 RTL. The check pairs renamed registers by itself, and in the failed run it
 left the converter's partial products unpaired (its folder held a second,
-optimised reading of the RTL that the passing runs lack). We take it as a
-run-to-run difference of the sign-off command under load and judge every
-release run by its own result.
+optimised reading of the RTL that the passing runs lack). Its cause was not
+found. An earlier version of this record called it a run-to-run difference
+under load, but no run showed that: the passing run had a lighter load, and
+nothing else was varied. The same netlist passes sign-off's ``equiv``
+against its synthesis in every run. It stays among the known weaknesses,
+and every release run is judged by its own result.
 
 What went unchecked
 -------------------

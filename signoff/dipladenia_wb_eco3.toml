@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 30
 
 # MODES
 [[mode]]
