@@ -1,0 +1,3 @@
+# Damages: pixel_input.sv
+# panel_set stuck at 0
+s/^\(  assign panel_set = \).*;/\11'b0;/
