@@ -1095,8 +1095,10 @@ sign-off were not run.
        f - 2 does not take a pending set with the panel on, and delivery
        is guaranteed from cycle c + 1. Driving the hold from the request's
        next state would close the cycle but does not fit the ``bl_ready``
-       path in a metal-only change.
-     - directed test that sweeps the first beat from c - 4 to c + 6
+       path in a metal-only change. Done: the section now counts handshake
+       cycles, with delivery from the request's second cycle.
+     - ``make test-panel-clear`` (PANEL HOLD and PANEL LOSS checks over
+       every cycle of the clear); specification, Panel clear hold
    * - M2
      - The plan counts 30 changed nets (12 new, 8 that gain a load, 4
        that lose a pin and 6 tie nets) and says that sign-off's
@@ -1104,8 +1106,10 @@ sign-off were not run.
        configuration sets ``max = 29``.
      - medium
      - Count the nets from the stage's net list and set the goal and the
-       plan to the same figure.
-     - ``make eco3-layout`` net list; sign-off goal ``nets_rerouted``
+       plan to the same figure. Done: 30 in both (the released map adds
+       an INVx2 and its net).
+     - ``make eco3-layout`` net list; sign-off goal ``nets_rerouted``,
+       R28
    * - M3
      - Nothing checks the result of the fix. The lockstep bench compares
        release 2.3 with release 2.2 only until the hold first acts and then
@@ -1119,8 +1123,11 @@ sign-off were not run.
        after ``rst_core_n`` and after the core reset's panel FIFO clear.
        It checks that every frame whose set has the panel on reaches the
        panel whole, ``bl_sof`` first, and which frame takes the set. Run
-       it in ``eco3-function``.
-     - the new test in ``make eco3-function``
+       it in ``eco3-function``. Done as the panel clear test, run by its
+       own targets, since sign-off's design check holds the bench to the
+       locked runs and keeps it from reaching inside the design.
+     - ``make test-panel-clear`` and ``test-panel-clear-loss`` in CI,
+       ``test-panel-clear-mutants``, ``test-lockstep-eco3``
    * - M4
      - The copy ``spare53_sdfhx1_1`` is a clone in functional mode only.
        In scan shift the request flop takes its SI and the copy, with SE
@@ -1133,8 +1140,9 @@ sign-off were not run.
      - Say in the plan that the clone holds with ``scan_en`` low, which
        the equivalence's scan hold gives, and that ATPG must model the
        copy as a non-scan cell. Add ``spare53_sdfhx1_1/D`` to the shift
-       run's endpoints.
-     - sign-off ``hold/shift/FF``; ATPG
+       run's endpoints. Done (plan, Mapping and Timing before routing:
+       +9,227.5 ps setup at SS and +98.8 ps hold at FF in ``shift``).
+     - ``make eco3-plan-timing``; sign-off ``hold/shift/FF``, R28
    * - M5
      - "Each new path adds delay where hold was already met" does not
        hold. Hold at FF falls into ``pending_q`` from +40.8 to +33.2 ps,
@@ -1146,8 +1154,10 @@ sign-off were not run.
      - low
      - Reword. Every figure is positive, so no hold buffer is needed.
        Take the ``rdata_q[1]`` figures from a run through the changed pin.
+       Done: the plan gives both falls, and the endpoint pattern now
+       names ``rdata_q[1]`` alone (+26.8 ps, its own hold loop).
      - sign-off ``hold/func/FF`` and ``hold/shift/FF`` on the routed
-       revision
+       revision, R28
    * - M6
      - While ``rst_pix_n`` is held, a pending set with the panel on holds
        ``bl_ready`` low, which also stops writeback-only frames. Software
@@ -1159,7 +1169,9 @@ sign-off were not run.
      - No RTL change. State in the ``rst_pix_n`` row and the integration
        notes that writeback waits for the end of the panel reset in that
        case, so the panel should leave reset before an UPDATE turns it on.
-     - specification review; the new test with a long ``rst_pix_n``
+       Done in the Panel clear hold section, the ``rst_pix_n`` row and the
+       integration notes.
+     - specification; ``make test-panel-clear`` (held ``rst_pix_n``)
 
 Cases that passed:
 

@@ -13,12 +13,15 @@ Target                        Result
 ``ci``                        the test command, which ``.ci/run`` runs: ``ci-unit``,
                               ``ci-function``, ``eco1-function``, ``spare-function``,
                               ``eco2-function``, ``grade-function``, ``lowpower-function``,
-                              ``area-function``, ``test-ready-bound``,
+                              ``area-function``, ``eco3-function``, ``test-ready-bound``,
                               ``test-ready-bound-lowpower``,
-                              ``test-lockstep``, ``test-lockstep-cases``,
+                              ``test-lockstep``, ``test-lockstep-cases``, ``test-lockstep-eco3``,
+                              ``test-lockstep-eco3-cases``, ``test-panel-clear``,
+                              ``test-panel-clear-loss``,
                               ``test-gated-storage``, ``test-power-table``,
                               the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
+                              ``test-eco-cones-clone``,
                               ``test-def-splice``, ``test-lef-compare`` and ``test-lef-order``,
                               then ``ci-flow``,
                               ``ci-early``, ``ci-equivalence``, ``check-floorplan`` and
@@ -350,4 +353,49 @@ Target                            Result
 ``area``                          release 2.2 from a clean checkout: the release 1.0 database and
                                   views, ``lowpower-synth`` and ``area-layout``, then every part
                                   from ``area-signoff-check`` on, each whatever the others give
+================================  ================================================================
+
+Release 2.3
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``eco3-sources``                  release 2.3's patched copy in ``build/eco3/src`` and its
+                                  ``build/eco3/design.json``
+``eco3-synth``                    its synthesis with unit names, the netlist that sign-off's
+                                  equivalence reads
+``eco3-function``                 the function checks of ``signoff/dipladenia_wb_eco3.toml``,
+                                  which CI runs
+``eco3-plan-timing``              each new path of the spare map at SS and FF in both modes, with
+                                  release 2.2's extraction and the new nets estimated
+``eco3-layout``                   the metal-only stage on release 2.2's database (variant ``eco3``):
+                                  patch, scratch route, splice, final checks, report and GDS, and
+                                  the comparison with the start
+``eco3-cones``                    the spare map against the synthesis of release 2.3's RTL, with
+                                  the spare flop held to the register that it copies
+``eco3-signoff-check``            the whole sign-off run of ``signoff/dipladenia_wb_eco3.toml``
+``eco3-own-checks``               ``eco3-own-block``, ``eco3-spare-check``, ``eco3-cones`` and
+                                  ``eco3-check-floorplan``
+``eco3-own-block``                the block's own checks on release 2.3's layout, and
+                                  ``doc/clock_plan_table_eco3.rst``
+``eco3-spare-check``              the spare check with the list of used spares
+``eco3-check-floorplan``          release 2.2's floorplan check, whose placement the revision keeps
+``eco3-integration-tables``       ``doc/integration_tables_eco3.rst``
+``eco3-handoff``                  release 2.3's hand-off views in ``build/handoff_eco3``
+``eco3-handoff-check``            their read-back
+``eco3-lef-check``                release 2.3's LEF against release 1.0's pins by edge and order
+``eco3-ready-bound-netlist``      the ready bound's test on release 2.3's final netlist
+``eco3-image``                    ``doc/layout_eco3.png``, with the used spares and rerouted nets
+``power-table-eco3``              ``doc/power_table_eco3.rst`` from release 2.3's sign-off run
+``test-panel-clear``              the panel clear test on release 2.3's RTL, three seeds
+``test-panel-clear-loss``         the same on release 2.2's RTL, which must lose panel beats
+``test-panel-clear-mutants``      the test on mutants of release 2.3's new logic
+``test-lockstep-eco3``            release 2.3 beside release 2.2 on every run of the locked bench
+``test-lockstep-eco3-cases``      its failure cases
+``test-eco-cones-clone``          the cone comparison's clone check and its failure cases
+``eco3``                          release 2.3 from a clean checkout: the release 1.0 database and
+                                  views, ``lowpower-synth``, ``area-layout``, ``eco3-synth`` and
+                                  ``eco3-layout``, then every part from ``eco3-signoff-check``
+                                  on, each whatever the others give
 ================================  ================================================================
