@@ -125,8 +125,8 @@ hold buffers.
 Release figures
 ---------------
 
-The README gives release 2.0 beside release 2.1, and the figures of every
-release before 2.0 are kept here. Release 1.0's figures come from run R10,
+The README gives release 2.2 beside release 2.3, and the figures of every
+release before 2.2 are kept here. Release 1.0's figures come from run R10,
 ``make signoff`` from a clean checkout of commit 98972d9, which runs R11
 and R16 rebuilt unchanged. Release 1.1's come from run R12 and were rebuilt
 by runs R13 and R16. Release 1.2's come from run R16, ``make spare`` and
@@ -379,4 +379,45 @@ router violations, DRC, LVS        none                         0, clean        
 From: S sign-off, B bench, C clock plan, M cell mix, G power tables
 (``doc/power_table_grade.rst``). Open in release 2.0: hold at FF in scan
 shift keeps +6.5 ps at ``scan_in[1]``, and ``clk_core`` skew is 36.5 ps.
+
+Release 2.1's figures come from run R24, ``make lowpower`` from a clean
+checkout of commit 6e83a16 (``runs/r24_lowpower_clean.rst``), against
+release 2.1's limits. Release 2.1 (ID 0x5742_0201) passed ``signoff run
+--release`` in R24, R26, R27 and R28.
+
+=================================  ==========================  ============================  ====
+Target                             Limit                       Release 2.1 (R24)             From
+=================================  ==========================  ============================  ====
+``clk_core`` period                833 ps                      833 ps                        S
+setup at SS, func                  slack at least 0            +18.0 ps (``bl_pixel`` in),   S
+                                                               ``bl_ready`` +23.8 ps
+setup at SS, shift                 slack at least 0            +4,956.0 ps                   S
+hold at FF, func / shift           slack at least 0            +10.0 / +10.0 ps              S
+sustained pixels a cycle           at least 1.99               1.9974                        B
+power at TT on the workload        at most 70.0 mW             67.37 mW                      S
+static IR drop, worst rail         at most 2%                  1.50%                         S
+die area                           at most 33,320 um2          33,319 um2 (223.56 x 149.04)  S
+utilization, start / final         54% at the start            52.5% (fails) / 57.3%         M
+cells as placed                    about 36,000 planned        35,407 (1,116 spares)         S
+wire length                        none                        322,688 um                    S
+SLVT cells                         at most 28%                 5.6%                          M
+hold buffers                       at most 10% of cell area    3,942 (5.63%)                 M
+``clk_core`` insertion, SS, mean   at most 350 ps              249 / 287 ps (func / shift)   C
+skew outside groups, SS            at most 80 ps               31 ps (``clk_core``)          C
+scheduled offsets, SS              within 20 ps of plan        banks 74.3 for 70,            C
+                                                               blender 123.2 for 140 ps
+scheduled offsets, FF              within 13 ps of plan        banks 50.7 for 45,            C
+                                                               blender 84.2 for 90 ps
+clock tree pin slew, SS and FF     at most 60 ps               59.4 ps (``clk_pix``)         C
+clock-pin slew at TT               at most 60 ps               28.3 ps                       S
+coverage (lines / branches)        at least 90%                99.7% / 99.8%                 S
+mutants (all / control)            at least 85% / 70%          90% / 95%                     S
+router violations, DRC, LVS        none                        0, clean                      S
+=================================  ==========================  ============================  ====
+
+From: S sign-off, B bench ``test=workload`` at 0.95 us write latency, C clock
+plan, M cell mix. Power table: ``doc/power_table_lowpower.rst``. Open in
+release 2.1: its starting utilization of 52.5% (cell mix), the clock tree
+pin slew of 59.4 ps on ``clk_pix`` and the blender group 3.2 ps inside its
+tolerance.
 
