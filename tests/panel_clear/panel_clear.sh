@@ -75,7 +75,7 @@ for seed in $seeds; do
   if [ "$mode" = pass ]; then
     grep '^[0-9.]* ns: coverage ' "$log" | sed 's/^[0-9.]* ns: /  /' || true
     if [ "$rc" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log" &&
-       [ "$(grep -c ' ns: coverage ' "$log")" -eq 4 ]; then
+       [ "$(grep -c ' ns: coverage ' "$log")" -eq 7 ]; then
       echo "$label seed=$seed: PASS in $seconds s"
     else
       echo "$label seed=$seed: FAIL (exit $rc, in $seconds s, $(grep -m 1 'BENCH FAIL\|%Error' "$log" || echo "ended '${last:-nothing}'"); see $log)"
