@@ -50,6 +50,8 @@ R25 T6     sign-off      +19.5   0     +10.7  10        0    5,588    35,233  ``
 R26        release       +19.5   0     +10.7  10        0    5,588    35,233  ``r26_area_clean.rst``
 R27 T7     global route  +11.8   0     +7.2   33        \-   \-       \-      ``r27_area_rebuild.rst``
 R27        release       +19.5   0     +10.7  10        0    5,588    35,233  ``r27_area_rebuild.rst``
+R28 T3     metal-only    -1.1    none  +10.7  none      0    5,588    35,233  ``r28_eco3.rst``
+R28        metal-only    +10.8   0     +10.7  none      0    5,588    35,233  ``r28_eco3.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -121,6 +123,14 @@ trial T7 (a region for the colour converter, through global routing,
 whose WNS and hold are the flow's at that stage; with no detailed route
 it has no DRC, area or cell figure) and the trace of the macro inputs'
 hold buffers.
+
+R28 is release 2.3, the metal-only revision of release 2.2 (variant
+``eco3``). Its WNS and hold are the stage's own timing in ``func`` after
+the change's routing, which has no overflow of its own. T3 is the first
+map with the spare flop, whose guard took ``pending_q`` through its
+existing inverter; the released map gives it an inverter of its own. R28
+also rebuilt releases 1.0 to 2.2 from clean checkouts unchanged and ran
+every release's sign-off.
 
 Release figures
 ---------------

@@ -76,3 +76,67 @@ operators, and an equivalence run of the final netlist against the RTL was
 inconclusive (``tools/README.rst``, Release 2.3 and the equivalence). The
 item stands in ``signoff/pending`` as a ``tool:`` row, so release 2.3's
 sign-off ends OPEN with every other check passed.
+
+The metal-only stage
+--------------------
+
+``make eco3-layout`` took 76 s in the clean run. The patch session
+applied the 39 connections of the map and wrote the changed nets by kind
+(12 new, 8 that gained a load, 10 that lost a pin, six of them tie nets).
+The scratch session held the 37,082 other nets as special wiring, blocked
+V4 over the change with openings at the cuts already there, and routed the
+30 nets on M2 to M4 with no violation and no antenna. The splice and the
+comparison with release 2.2's DEF passed:
+
+.. code-block:: text
+
+   def compare: every section but NETS equals the start's (102457 components, 2 special nets)
+   def compare: 37082 of 37082 nets outside the list keep the start's entry, 30 nets listed as changed
+   def compare: M5 93221 shapes at the start, 93221 now, 0 gone, 0 new
+   ...
+   def compare: V8 520 shapes at the start, 520 now, 0 gone, 0 new
+
+The stage's own timing of the routed change (both modes from one
+extraction) gave +10.8 ps of setup and +10.7 ps of hold in ``func`` and
++4,951.5 and +10.0 ps in ``shift``. Sign-off's figures are below.
+
+Tests of the change
+-------------------
+
+The panel clear test (a patch on the locked bench, ``make
+test-panel-clear``) sweeps the pending set's arrival at ``clk_core`` over
+every cycle of the clear, with ``rst_pix_n`` alone at its minimum length
+and longer, in a core reset's drain clear and with ``rst_core_n``, from
+three seeds, and adds trials with the active set's panel on, a panel-off
+set arriving in the clear and a panel-on set left in the bank after a core
+reset. Seed 1 on release 2.3:
+
+.. code-block:: text
+
+   rst_pix_n alone: 62 trials, clear of 56 to 56 cycles, arrival in 56 of 56 cycles, 165 frames checked, 0 lost
+   rst_pix_n alone, longer: 71 trials, clear of 63 to 64 cycles, arrival in 63 of 63 cycles, 205 frames checked, 0 lost
+   rst_pix_n in the drain clear of rst_core_n: 62 trials, ... arrival in 55 of 55 cycles, 171 frames checked, 0 lost
+   rst_pix_n with rst_core_n: 58 trials, ... arrival in 45 of 45 cycles, 174 frames checked, 0 lost
+
+On release 2.2's RTL with the same bench every seed fails, with some 140
+``PANEL LOSS`` lines each (``make test-panel-clear-loss``):
+
+.. code-block:: text
+
+   PANEL LOSS: rst_pix_n alone: frame 3 reached the panel with 30 of its 32 beats, from beat 2 without SOF
+
+All 19 mutants of the new logic (stuck terms, swapped operators, dropped
+and inverted terms of the hold, the guard and the ID) are killed (``make
+test-panel-clear-mutants``, 38 min); three survived the first version of
+the test and were killed by the trials added for them.
+
+The lockstep of release 2.3 beside release 2.2 on every run of the locked
+bench, from all-zero and all-one starts (``make test-lockstep-eco3``):
+16 runs identical, 6 differ only in ID reads, and the two runs of
+``reset_sweep`` end at the first hold difference (51,365 ns, release 2.3's
+``panel_hold`` high); none fails. Its three failure cases are caught.
+
+Sign-off's design check holds the bench to the locked list of 12 runs and
+keeps it from reaching inside the design, so the panel clear test runs by
+its own targets with a probe bound in beside the bench, not in sign-off's
+bench check.
