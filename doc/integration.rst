@@ -735,13 +735,11 @@ Known weaknesses
   SOF included, at the panel (*Dipladenia-WB interface*, Resets). Release
   2.3 holds such a frame until the clear ends. In every release a frame in
   progress when ``rst_pix_n`` is asserted is cut.
-- Sign-off's equivalence of release 2.3 with its resynthesis leaves the
-  colour converter's partial-product registers undecided, because the
-  resynthesis builds the converter's products otherwise than release 2.1's
-  run, whose gates the layout keeps. Sign-off's ``rtl`` check of the
-  final netlist against release 2.3's RTL and the cone comparison of the
-  change (``make eco3-cones``) stand in, and the converter's cells are
-  release 2.2's, whose equivalence was proved.
+- Sign-off's ``equiv`` and ``rtl`` checks of release 2.3 decide the colour
+  converter's partial-product registers in some runs and not in others on
+  the same netlists (run R28). The converter's RTL and cells are release
+  2.2's, and the cone comparison of the change (``make eco3-cones``) agrees
+  on every sink. Both items stand as ``tool:`` rows in ``signoff/pending``.
 - Run R25's ``rtl`` check failed once on 60 ``out_pixel`` registers of the
   converter, whose 1,062 partial products it left unpaired with the RTL's;
   the failed run's folder held a second, optimised reading of the RTL that
