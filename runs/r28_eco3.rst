@@ -82,8 +82,8 @@ checkout):
      - PASS
      - FAIL: 1,062 RTL and 1,063 netlist registers unpaired, 368 differ
    * - final layout, clean checkout, ``--release``
-     - see below
-     - see below
+     - PASS (2,323 s)
+     - PASS
 
 Every undecided or unpaired register is a partial product or output of the
 colour converter:
@@ -203,7 +203,22 @@ residual 3.70, 4.01 and 3.67 ps at SS, TT and FF, within the view's
 ready bound on the final netlist (13 cases as expected) and the picture.
 
 ``signoff run --record`` in the work build wrote the release 2.3 rows of
-``runs/signoff.csv`` (28 passed, ``rtl`` failed as above). Releases 1.0 to
+``runs/signoff.csv`` (28 passed, ``rtl`` failed as above). With the rows
+committed, the clean checkout was brought to commit 0e40162 (which changed
+the panel clear test, documents and records only) and ``signoff run
+--release`` passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 2323 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dipladenia_wb_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every release run, each with its own output folder and never more than
+two at a time, passed with ``release: true``: ``dipladenia_wb`` 29 checks,
+``dipladenia_wb_eco1``, ``_spare``, ``_eco2``, ``_1200mhz``, ``_lowpower``
+and ``_area`` 30 each (the first six from the second checkout, the last
+from the first), and ``dipladenia_wb_eco3`` 30. Releases 1.0 to
 2.1 were rebuilt in a second clean checkout (commit 49a9e7d, whose inputs
 for those releases equal the final commit's) in 1,138 s, every final DEF
 byte-identical to R10, R13, R16, R17, R20 and R24.
