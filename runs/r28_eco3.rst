@@ -309,3 +309,14 @@ What failed or went unchecked:
 - No hold buffer was added or needed: every new path keeps at least
   +26.8 ps of hold at FF by the pre-route timing, and sign-off's hold is
   release 2.2's +10.0 ps at another path.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 8ad22a6, with an empty ``HOME`` and
+only ``PATH`` in its environment, beside the clean runs and three sign-off
+runs: exit 0 after 6,730 s. It ran the release 2.3 function checks, the
+lockstep and its cases and the first version of the panel clear test. The
+final version of the test passed on the final commit in the work build
+(``make test-panel-clear``, seeds of 23 to 26 s under load, and ``make
+test-panel-clear-loss``).
