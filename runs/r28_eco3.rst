@@ -306,6 +306,11 @@ What failed or went unchecked:
   a reset, and the ID is read in the access after it.
 - The spare flop is a non-scan flop, and ATPG was not run. Test patterns
   must be made again.
+- Sign-off's own mutants left four survivors in release 2.3's draw: the
+  token queue's ``!full``, a descriptor FIFO entry bit stuck at 1, the
+  ``clk_fab`` reset synchronizer's first stage without reset and
+  ``frame_admission``'s ``!mark``; the second is new to this draw. None is
+  in the changed logic, and no test was added for them in this round.
 - No hold buffer was added or needed: every new path keeps at least
   +26.8 ps of hold at FF by the pre-route timing, and sign-off's hold is
   release 2.2's +10.0 ps at another path.
