@@ -5,8 +5,9 @@ Dipladenia-WB is the writeback concentrator of the display controller. It
 takes two blended pixels per ``clk_core`` cycle from the blender, writes
 them to memory over an AXI4 write master on ``clk_fab``, and passes the same
 beats to the panel interface on ``clk_pix``. Software sets it up through a
-four-phase register port on ``clk_cfg``. It is one flat ASAP7 block of
-223.56 x 149.04 um with 13 SRAM macros inside, and it signs off at SS
+four-phase register port on ``clk_cfg``. It is one flat ASAP7 block with
+13 SRAM macros inside, 223.56 x 149.04 um in releases 1.0 to 2.1 and
+220.32 x 146.88 um in releases 2.2 and 2.3, and it signs off at SS
 (0.63 V, 100 C) with hold also at FF.
 
 What is seen at the ports and in the registers is specified in
@@ -128,7 +129,7 @@ Clocks
      - period
      - source
    * - ``clk_core``
-     - 943 ps
+     - 943 ps (833 ps in releases 2.0 and later)
      - SoC clock controller
    * - ``clk_fab``
      - 1250 ps
@@ -152,7 +153,7 @@ Clocks
 - The blender's budget counts from our ``clk_core`` pin, and our insertion
   comes out of our share. The chip must deliver ``clk_core`` to our pin
   and to the blender's registers with no more skew than the blender's
-  615 ps already allows for.
+  615 ps (543 ps in releases 2.0 and later) already allows for.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -188,7 +189,7 @@ interface*, Resets):
    * - reset
      - minimum low time
    * - ``rst_core_n``
-     - 3.8 ns
+     - 3.8 ns (3.3 ns in releases 2.0 and later)
    * - ``rst_fab_n``
      - 5 ns
    * - ``rst_pix_n``
@@ -230,9 +231,10 @@ At power-up we expect this order:
   until the panel FIFO has been cleared, which takes a few cycles of
   ``clk_core`` and ``clk_pix``.
 - The two-clock FIFOs are cleared by a handshake between their clocks, also
-  at power-up, so both clocks must run for a clear to finish. Until
-  ``clk_fab`` runs, each frame's writeback is dropped and flagged, and until
-  ``clk_pix`` runs, the panel path stays cleared.
+  at power-up, so both clocks must run for a clear to finish. Every clock
+  must run while its reset is held. Until ``clk_fab`` and ``clk_pix`` have
+  done so, ``bl_ready`` stays low, and EVENTS can show bits that no frame
+  caused.
 - A lone ``rst_cfg_n`` does not disturb running frames. A register master
   that is reset in mid-access starts again with ``cfg_req`` low.
 
@@ -254,7 +256,7 @@ resets included, is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
    * - blender
      - ``bl_*``
      - ``clk_core``
-     - 615 ps (543 ps in release 2.0)
+     - 615 ps (543 ps in releases 2.0 and later)
      - our ``clk_core`` pin
    * - AXI4 write
      - ``axi_*``
@@ -284,8 +286,8 @@ Blender
 -------
 
 - The blender registers late across the display pipe and leaves us 35% of
-  the ``clk_core`` period (328 ps, or 290 ps in release 2.0), counted from
-  our clock pin.
+  the ``clk_core`` period (328 ps, or 290 ps in releases 2.0 and later),
+  counted from our clock pin.
 - ``bl_ready`` comes straight from a flop. It falls at most 4 cycles after
   the accepted beat that takes the write buffer below its threshold, and
   the blender's skid of 4 beats is sized to that bound. A beat moves only
@@ -301,9 +303,9 @@ AXI4 write
 - Bursts are 256 bytes or shorter, aligned to 256 bytes, so none crosses
   a 4 KB boundary. W beats follow AW order, and WSTRB is all ones.
 - With the panel off, the block sustains two 32-bpp pixels a cycle
-  (8.48 GB/s, or 9.6 GB/s in release 2.0) for a write latency of up to 0.95 us from AW to B. A longer
-  latency holds the blender, or, with the panel live, drops the frame's
-  writeback and flags it.
+  (8.48 GB/s, or 9.6 GB/s in releases 2.0 and later) for a write latency
+  of up to 0.95 us from AW to B. A longer latency holds the blender, or,
+  with the panel live, drops the frame's writeback and flags it.
 
 Panel
 -----

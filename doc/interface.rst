@@ -20,7 +20,7 @@ Ports
    * - ``clk_core``, ``rst_core_n``
      - in
      -
-     - pixel clock domain, 943 ps (833 ps in releases 2.0 and 2.1); reset active low
+     - pixel clock domain, 943 ps (833 ps in releases 2.0 and later); reset active low
    * - ``clk_fab``, ``rst_fab_n``
      - in
      -
@@ -111,9 +111,12 @@ the frame in progress, and raises ``GEOMETRY_ERROR`` when:
 - a beat without ``bl_sof`` arrives after the last line of a frame or before
   the first frame.
 
-After a geometry error the writeback of the frame in progress stops as for a
-drop (below), and the block waits for the next ``bl_sof``. The panel still
-receives every accepted beat with its markers as they came.
+After a geometry error the writeback of the frame in progress stops before
+the beat with the error, as for a drop (below), and the block waits for the
+next ``bl_sof``. A frame with writeback off raises no ``FRAME_DROPPED``.
+Beats that follow a ``bl_eol`` error before the next ``bl_sof`` raise no
+further ``GEOMETRY_ERROR``. The panel still receives every accepted beat
+with its markers as they came.
 
 Ready
 ~~~~~
@@ -121,8 +124,9 @@ Ready
 ``bl_ready`` is low while ``rst_core_n`` is asserted and after it until the
 clears that the reset starts have ended (the drain link's, once the AXI side
 has finished the bursts it issues, and the panel FIFO's). Those clears also
-wait for a ``rst_fab_n`` or ``rst_pix_n`` that is held at the time, so
-``bl_ready`` then rises only some 30 to 50 ns after that reset ends. A clear
+wait for a ``rst_fab_n`` or ``rst_pix_n`` that is held at the time.
+``bl_ready`` then rises some 20 ns after ``rst_fab_n`` ends, or 30 to 50 ns
+after ``rst_pix_n`` ends at 300 MHz (longer at a slower panel clock). A clear
 that ``rst_fab_n`` or ``rst_pix_n`` starts once the core reset's own clears
 have ended does not hold ``bl_ready`` (see Resets), except in release 2.3
 (Panel clear hold, below). Otherwise it follows the settings of the frame in
@@ -205,10 +209,13 @@ threshold.
 
 The write buffer keeps the settings of up to four frames that have data in
 it (the frame queue). A frame whose width, order or bits per pixel differ
-from those of the frame before it must wait until the buffer is empty, since
-the free count restarts only then. With the panel off, the block holds
-``bl_ready`` low while such a frame waits and while the frame queue has no
-room for another frame, so no beat is lost.
+from those of the last frame that the write buffer took (frames with
+writeback off and frames dropped at their first beat are not taken) must
+wait until the buffer is empty, since the free count restarts only then.
+With the panel off, such a frame's first beat is accepted, and ``bl_ready``
+falls within 4 cycles of it and stays low until the buffer is empty. The
+block also holds ``bl_ready`` low while the frame queue has no room for
+another frame, so no beat is lost.
 
 Drop
 ~~~~
@@ -218,8 +225,8 @@ that finds no room in the write buffer stops the writeback of its frame:
 
 - the complete 64-byte segments already in the buffer are still written to
   memory, in order, and nothing after them;
-- ``FRAME_DROPPED`` is raised, and ``FRAME_DONE`` is not raised for that
-  frame;
+- ``FRAME_DROPPED`` is raised, at most once for the frame whatever stops
+  it, and ``FRAME_DONE`` is not raised for that frame;
 - writeback starts again at the next frame's first beat.
 
 The same happens to a frame cut by a geometry error, to a frame whose first
@@ -481,8 +488,13 @@ acknowledged as usual.
 
 Unused bits read 0. Stored values are clamped as they are written, and read
 back clamped: WIDTH/16 to 4 to 120, HEIGHT 0 to 1, THRESHOLD 0 to 1 and
-above 2,048 to 2,048; a FORMAT of 5 to 7 is stored as 0. ``cfg_irq`` is
-``|(EVENTS & IRQ_ENABLE)``, from a flop.
+above 2,048 to 2,048; a FORMAT of 5 to 7 is stored as 0.
+
+``cfg_irq`` is ``|(EVENTS & IRQ_ENABLE)``, from a flop. At the nominal
+clocks a read of EVENTS whose ``cfg_req`` rises 20 ``clk_cfg`` cycles or
+more after an event's cause at the ports (the beat, or the B handshake)
+sees it, and UPDATE_PENDING reads 0 from 20 ``clk_cfg`` cycles after the
+first beat that takes the set.
 
 Settings
 ~~~~~~~~
@@ -552,7 +564,9 @@ logic behind it is in reset.
        low), outstanding bursts are abandoned with the NoC. The write side
        stops the writeback of the frame in progress (FRAME_DROPPED) and
        empties the write buffer. Writeback starts again with the next frame
-       after the handshake; a frame starting before then is dropped.
+       after the handshake; a frame starting before then is dropped. A
+       FRAME_DONE or AXI_ERROR raised less than 70 ns before the reset can
+       be lost.
    * - ``rst_pix_n``
      - ``pn_valid`` low, the panel FIFO is emptied. With the panel live,
        ``bl_ready`` is low until the handshake completes. Writeback goes on,
@@ -574,7 +588,8 @@ logic behind it is in reset.
        ``cfg_irq`` low, UPDATE_PENDING 0. Running frames keep their settings.
        A set that ``clk_core`` has already copied into its pending bank (two
        ``clk_core`` edges after the UPDATE write reaches it) is still applied
-       at the next frame start; a reset before that loses the set. Events in
+       at the next frame start, unless a newer set reaches the pending bank
+       first and replaces it. A reset before that loses the set. Events in
        transfer may be set after the reset ends.
 
 Frames cut by a core reset
@@ -642,6 +657,12 @@ release.
        set, and seen 20 ``clk_cfg`` cycles after both ``rst_core_n`` was
        asserted and ``rst_cfg_n`` ended, or lost, if the register side had
        taken it before ``rst_cfg_n``.
+   * - ``rst_cfg_n`` close to ``rst_core_n``, with a set pending
+     - A set pending at ``rst_core_n`` is lost if ``rst_cfg_n`` acts (its
+       first ``clk_cfg`` edge with the reset asserted) before the core has
+       left its reset, and is taken again, as after a lone core reset, if it
+       acts later. Within a ``clk_core`` cycle of that moment either can
+       happen.
    * - ``rst_fab_n`` together with ``rst_core_n`` or within the bound
      - The AXI side abandons its bursts as for a lone ``rst_fab_n``. Frames
        open on the core side are flagged only if the AXI side saw the core
@@ -657,12 +678,12 @@ A lone ``rst_fab_n`` raises FRAME_DROPPED if a frame is in progress on the
 core side or the write buffer holds data. A frame whose data had all passed
 to the AXI side, and whose bursts the reset abandons, raises nothing.
 
-Release 1.0 raised FRAME_DROPPED on a core reset only for a frame with a
-burst issued or a descriptor waiting on the AXI side, and discarded those
-descriptors. A frame none of whose bursts had reached the AXI side was lost
-without a flag.
+Release 1.0 raised FRAME_DROPPED on a core reset for every frame with a
+burst issued or a descriptor waiting on the AXI side, one already dropped
+for its own reason included, and for no other frame, and discarded those
+descriptors.
 
-All four together return the block to its reset state. Every control output
-(``bl_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
-``pn_valid``, ``cfg_ack``, ``cfg_irq``) is known and low from the first
-clock edge of its domain with the reset asserted.
+All four held together for at least 20 ns return the block to its reset
+state. Every control output (``bl_ready``, ``axi_awvalid``, ``axi_wvalid``,
+``axi_bready``, ``pn_valid``, ``cfg_ack``, ``cfg_irq``) is known and low
+from the first clock edge of its domain with the reset asserted.

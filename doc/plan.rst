@@ -69,7 +69,7 @@ All four functional clocks are asynchronous to each other.
      - clocks
      - reset
    * - ``clk_core``
-     - 943 ps
+     - 943 ps (833 ps in releases 2.0 and later)
      - SoC clock controller
      - input, converter, decimator, packer, write buffer and banks, write
        side of the three two-clock FIFOs
@@ -108,12 +108,12 @@ at once and releases on the second edge. All other flops use the
 synchronized reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The minimum length of each reset is 4 cycles of its own
 clock with every clock running (*Dipladenia-WB interface*, Resets), which
-is 3.8 ns for ``rst_core_n``, 5 ns for ``rst_fab_n``, 13.3 ns for
-``rst_pix_n`` at 300 MHz and 20 ns for ``rst_cfg_n``. Four cycles are
-enough because the synchronous flops see the synchronized reset for at
-least four edges, and the work that a reset starts in another domain is
-carried by the clear handshakes below, which do not depend on how long the
-reset lasts.
+is 3.8 ns for ``rst_core_n`` (3.3 ns in releases 2.0 and later), 5 ns for
+``rst_fab_n``, 13.3 ns for ``rst_pix_n`` at 300 MHz and 20 ns for
+``rst_cfg_n``. Four cycles are enough because the synchronous flops see
+the synchronized reset for at least four edges, and the work that a reset
+starts in another domain is carried by the clear handshakes below, which do
+not depend on how long the reset lasts.
 
 Units
 -----
