@@ -307,10 +307,10 @@ CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
 ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function area-function eco3-function \
-  test-ready-bound test-ready-bound-lowpower test-lockstep test-lockstep-cases test-lockstep-eco3 test-lockstep-eco3-cases \
-  test-panel-clear test-panel-clear-loss test-gated-storage test-power-table test-eco-netlist test-spare-check test-spare-check-used \
-  test-eco-cones test-eco-cones-clone test-def-splice test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan \
-  test-check-floorplan
+  eco4-function test-ready-bound test-ready-bound-lowpower test-lockstep test-lockstep-cases test-lockstep-eco3 \
+  test-lockstep-eco3-cases test-panel-clear test-panel-clear-loss test-eco4 test-eco4-loss test-gated-storage test-power-table \
+  test-eco-netlist test-spare-check test-spare-check-used test-eco-cones test-eco-cones-clone test-eco-cones-tie test-def-splice \
+  test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan test-check-floorplan
 
 ci-unit:
 	sh tests/unit/run.sh
@@ -958,6 +958,11 @@ area:
 # The panel clear hold made from release 2.2's spare cells (flow/eco3.mk).
 -include flow/eco3.mk
 -include tests/lockstep/lockstep_eco3.mk
+
+# RELEASE 2.4 METAL-ONLY REVISION
+# The frame queue and settings status repairs made from release 2.3's spare
+# cells (flow/eco4.mk).
+-include flow/eco4.mk
 
 -include scripts/power_table.mk
 -include tests/lockstep/lockstep.mk

@@ -56,6 +56,9 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fake)")
 
 
 def python_expression(function):
+    # A constant one (TIEHI) sets every vector, as -1 does once masked.
+    if function.strip() == "1":
+        return compile("-1", function, "eval")
     expression = function.replace("!", " ~").replace("*", " & ").replace("+", " | ").replace("^", " ^ ")
     return compile(re.sub(r"\b([A-Z][A-Z0-9]*)\b", r"v['\1']", expression).strip(), function, "eval")
 
