@@ -7,7 +7,7 @@ them to memory over an AXI4 write master on ``clk_fab``, and passes the same
 beats to the panel interface on ``clk_pix``. Software sets it up through a
 four-phase register port on ``clk_cfg``. It is one flat ASAP7 block with
 13 SRAM macros inside, 223.56 x 149.04 um in releases 1.0 to 2.1 and
-220.32 x 146.88 um in releases 2.2 and 2.3, and it signs off at SS
+220.32 x 146.88 um in releases 2.2 to 2.4, and it signs off at SS
 (0.63 V, 100 C) with hold also at FF.
 
 What is seen at the ports and in the registers is specified in
@@ -43,13 +43,16 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 2.3 is the current release, a metal-only revision of release 2.2
+Release 2.4 is the current release, a metal-only revision of release 2.3
 that goes into release 2.2's slot. It is handed over from its own layout:
-``make eco3-handoff`` writes the views into ``build/handoff_eco3``, ``make
-eco3-handoff-check`` reads them back, and ``make eco3-lef-check`` holds the
+``make eco4-handoff`` writes the views into ``build/handoff_eco4``, ``make
+eco4-handoff-check`` reads them back, and ``make eco4-lef-check`` holds the
 LEF's pins to release 1.0's names, directions, layers, edges and order.
 Its outline, pins, cells, places and base layers are release 2.2's, and
-the changes are below (Release 2.3 changes).
+the changes are below (Release 2.4 changes).
+
+Release 2.3 is handed over from its own layout in the same way (``make
+eco3-handoff``, ``make eco3-handoff-check``, ``make eco3-lef-check``).
 
 Release 2.2 is handed over from its own
 layout: ``make area-handoff`` writes the views into ``build/handoff_area``,
@@ -504,6 +507,34 @@ its final layout, follow.
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: end
 
+Release 2.4 changes
+-------------------
+
+Release 2.4 is release 2.3 with two repairs of the function (*Dipladenia-WB
+release 2.4 change plan*). The ID reads 0x5742_0204. For the chip:
+
+- With the panel off, ``bl_ready`` now falls once the frame queue holds
+  two frames and is then high at most one cycle in three until the queue
+  drains, so no frame whose first beat the blender sends before
+  ``bl_ready`` falls is lost. Frames smaller than the write buffer stall
+  the blender earlier when the AXI side lags (*Dipladenia-WB interface*,
+  Ready).
+- A set that a frame took before a lone ``rst_core_n`` is no longer taken
+  again, so UPDATE_PENDING and the settings of the next frame agree after
+  the reset. A set still waiting is taken again as before.
+- The die, pins, supply straps, cells and their places, the clock tree and
+  every base layer are release 2.3's. The same seven masks as in release
+  2.3 change: M1, V1, M2, V2, M3, V3 and M4. Seventeen spare cells are
+  connected and two of release 2.3's return to their ties. The chains are
+  release 2.2's, and test patterns and views must be made anew.
+
+Release 2.4's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_eco4.rst
+   :start-after: .. integration-tables: pin edges
+   :end-before: .. integration-tables: end
+
 Release 2.3 changes
 -------------------
 
@@ -737,6 +768,16 @@ Known weaknesses
   SOF included, at the panel (*Dipladenia-WB interface*, Resets). Release
   2.3 holds such a frame until the clear ends. In every release a frame in
   progress when ``rst_pix_n`` is asserted is cut.
+- In releases 1.0 to 2.3, with the panel off, a frame whose first beat the
+  blender sends in the 3 cycles before ``bl_ready`` falls is refused and
+  lost whole, with no flag of its own, when a frame cut after 1 to 3 beats
+  has just taken the frame queue's last entry (*Dipladenia-WB interface*,
+  Ready). Release 2.4 keeps an entry for every such beat.
+- In releases 1.0 to 2.3, a set that a frame took 3 to 7 ``clk_core``
+  cycles before a lone ``rst_core_n`` is taken again by the next frame
+  while UPDATE_PENDING reads 0, so software that relies on the reset
+  settings finds that frame written at the old BASE (*Dipladenia-WB
+  interface*, Resets). Release 2.4 does not take such a set again.
 - Sign-off's ``equiv`` and ``rtl`` checks of release 2.3 decide the colour
   converter's partial-product registers in some runs and not in others on
   the same netlists (run R28). The converter's RTL and cells are release

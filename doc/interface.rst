@@ -128,8 +128,8 @@ wait for a ``rst_fab_n`` or ``rst_pix_n`` that is held at the time.
 ``bl_ready`` then rises some 20 ns after ``rst_fab_n`` ends, or 30 to 50 ns
 after ``rst_pix_n`` ends at 300 MHz (longer at a slower panel clock). A clear
 that ``rst_fab_n`` or ``rst_pix_n`` starts once the core reset's own clears
-have ended does not hold ``bl_ready`` (see Resets), except in release 2.3
-(Panel clear hold, below). Otherwise it follows the settings of the frame in
+have ended does not hold ``bl_ready`` (see Resets), except from release
+2.3 (Panel clear hold, below). Otherwise it follows the settings of the frame in
 progress:
 
 .. list-table::
@@ -158,7 +158,7 @@ asserted, or at ``rst_core_n``, and discards every write from the first
 ``clk_core`` cycle in which the request is high until it falls, whoever
 started the clear. Cycles below are ``clk_core`` cycles, and a beat's
 handshake falls in the cycle in which ``bl_valid`` and ``bl_ready`` are both
-high. In release 2.3:
+high. From release 2.3:
 
 - ``bl_ready`` is low from the second cycle of the request to the first
   cycle after it falls while the active set or a pending set that has
@@ -213,9 +213,17 @@ from those of the last frame that the write buffer took (frames with
 writeback off and frames dropped at their first beat are not taken) must
 wait until the buffer is empty, since the free count restarts only then.
 With the panel off, such a frame's first beat is accepted, and ``bl_ready``
-falls within 4 cycles of it and stays low until the buffer is empty. The
-block also holds ``bl_ready`` low while the frame queue has no room for
-another frame, so no beat is lost.
+falls within 4 cycles of it and stays low until the buffer is empty.
+
+A frame leaves the queue when the write buffer starts to drain it. With
+the panel off, ``bl_ready`` falls at most 3 cycles after a first beat that
+brings the queue to two frames. While the queue holds two or three frames,
+``bl_ready`` is then high at most one cycle in three, and while it holds
+four it stays low. So every first beat that the blender sends before
+``bl_ready`` falls finds an entry, and no frame is lost. In
+releases 1.0 to 2.3, ``bl_ready`` was held only while the queue was full,
+and a first beat that came in the 3 cycles before it fell, after a frame cut
+short had taken the last entry, was refused and its frame dropped.
 
 Drop
 ~~~~
@@ -231,7 +239,8 @@ that finds no room in the write buffer stops the writeback of its frame:
 
 The same happens to a frame cut by a geometry error, to a frame whose first
 beat finds the frame queue full or the buffer holding a frame of another
-layout while the panel is live, to a tile-order frame whose format has 16
+layout while the panel is live (a first beat that takes a set with the
+panel off after a frame with the panel on counts as live), to a tile-order frame whose format has 16
 bits per pixel or whose height is not a multiple of 4 (dropped at its first
 beat, nothing written), and to a frame cut by a reset (see Resets, Frames
 cut by a core reset).
@@ -481,7 +490,8 @@ acknowledged as usual.
        function with register clock gating, reads 0x5742_0201, and so
        does release 2.2, release 2.1 laid out at a smaller outline.
        Release 2.3, release 2.2 with the panel clear hold made from its
-       spare cells, reads 0x5742_0203.
+       spare cells, reads 0x5742_0203, and release 2.4, release 2.3 with
+       the frame queue and settings status repairs, reads 0x5742_0204.
      - 
      - RO
      -
@@ -558,7 +568,13 @@ logic behind it is in reset.
        the reset cut one or more writeback frames (see Frames cut by a core
        reset). The panel side sends the beat it holds, then discards the
        FIFO. Frames after the reset use the reset settings until software
-       writes UPDATE again; a transfer already pending is taken again.
+       writes UPDATE again. A set still waiting in the pending bank is
+       taken again by the next frame, and UPDATE_PENDING reads 1 until
+       then. A set that a frame took before the reset is not taken again,
+       and UPDATE_PENDING reads 0 once the handshake has closed. In
+       releases 1.0 to 2.3, a set taken 3 to 7 cycles before a lone core
+       reset could be taken again by the next frame while UPDATE_PENDING
+       read 0.
    * - ``rst_fab_n``
      - AXI outputs idle (``axi_awvalid``, ``axi_wvalid``, ``axi_bready``
        low), outstanding bursts are abandoned with the NoC. The write side
@@ -573,12 +589,12 @@ logic behind it is in reset.
        unless a core reset's clears are waiting for the panel (Ready). In
        releases 1.0 to 2.2, a frame whose pending set turns the panel on
        while this clear is under way can lose its first beats, SOF
-       included, at the panel. In release 2.3, ``bl_ready`` is also low
+       included, at the panel. From release 2.3, ``bl_ready`` is also low
        during the clear while a pending set that has reached ``clk_core``
        has the panel on, so such a frame waits for the end of the clear and
        reaches the panel whole, SOF first, and writeback stalls meanwhile
        (Panel clear hold). The same holds
-       in release 2.3 for a ``rst_pix_n`` asserted during the clears of a
+       from release 2.3 for a ``rst_pix_n`` asserted during the clears of a
        core reset, before, with or after ``rst_core_n``: ``bl_ready`` rises
        only once the core reset's clears and any panel FIFO clear under way
        with a panel-on set have ended. A frame in progress at the panel when
@@ -659,10 +675,11 @@ release.
        taken it before ``rst_cfg_n``.
    * - ``rst_cfg_n`` close to ``rst_core_n``, with a set pending
      - A set pending at ``rst_core_n`` is lost if ``rst_cfg_n`` acts (its
-       first ``clk_cfg`` edge with the reset asserted) before the core has
-       left its reset, and is taken again, as after a lone core reset, if it
-       acts later. Within a ``clk_core`` cycle of that moment either can
-       happen.
+       first ``clk_cfg`` edge with the reset asserted) two ``clk_core``
+       cycles or more before the core leaves its reset, and is taken again,
+       as after a lone core reset, if it acts later. Within a ``clk_core``
+       cycle of that moment either can happen. In releases 1.0 to 2.3 the
+       moment is the core leaving its reset itself.
    * - ``rst_fab_n`` together with ``rst_core_n`` or within the bound
      - The AXI side abandons its bursts as for a lone ``rst_fab_n``. Frames
        open on the core side are flagged only if the AXI side saw the core

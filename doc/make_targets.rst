@@ -13,15 +13,15 @@ Target                        Result
 ``ci``                        the test command, which ``.ci/run`` runs: ``ci-unit``,
                               ``ci-function``, ``eco1-function``, ``spare-function``,
                               ``eco2-function``, ``grade-function``, ``lowpower-function``,
-                              ``area-function``, ``eco3-function``, ``test-ready-bound``,
-                              ``test-ready-bound-lowpower``,
+                              ``area-function``, ``eco3-function``, ``eco4-function``,
+                              ``test-ready-bound``, ``test-ready-bound-lowpower``,
                               ``test-lockstep``, ``test-lockstep-cases``, ``test-lockstep-eco3``,
                               ``test-lockstep-eco3-cases``, ``test-panel-clear``,
-                              ``test-panel-clear-loss``,
+                              ``test-panel-clear-loss``, ``test-eco4``, ``test-eco4-loss``,
                               ``test-gated-storage``, ``test-power-table``,
                               the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
-                              ``test-eco-cones-clone``,
+                              ``test-eco-cones-clone``, ``test-eco-cones-tie``,
                               ``test-def-splice``, ``test-lef-compare`` and ``test-lef-order``,
                               then ``ci-flow``,
                               ``ci-early``, ``ci-equivalence``, ``check-floorplan`` and
@@ -397,5 +397,47 @@ Target                            Result
 ``eco3``                          release 2.3 from a clean checkout: the release 1.0 database and
                                   views, ``lowpower-synth``, ``area-layout``, ``eco3-synth`` and
                                   ``eco3-layout``, then every part from ``eco3-signoff-check``
+                                  on, each whatever the others give
+================================  ================================================================
+
+Release 2.4
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``eco4-sources``                  release 2.4's patched copy in ``build/eco4/src`` and its
+                                  ``build/eco4/design.json``
+``eco4-synth``                    its synthesis with unit names, the netlist that sign-off's
+                                  equivalence reads
+``eco4-function``                 the function checks of ``signoff/dipladenia_wb_eco4.toml``,
+                                  which CI runs
+``eco4-plan-timing``              each new path of the spare map at SS and FF in both modes, with
+                                  release 2.3's extraction and the new nets estimated
+``eco4-layout``                   release 2.3's metal-only stage on release 2.3's database (variant
+                                  ``eco4``), with the comparison with the start
+``eco4-cones``                    the spare map against the synthesis of release 2.4's RTL
+``eco4-signoff-check``            the whole sign-off run of ``signoff/dipladenia_wb_eco4.toml``
+``eco4-own-checks``               ``eco4-own-block``, ``eco4-spare-check``, ``eco4-cones`` and
+                                  ``eco4-check-floorplan``
+``eco4-own-block``                the block's own checks on release 2.4's layout, and
+                                  ``doc/clock_plan_table_eco4.rst``
+``eco4-spare-check``              the spare check with the list of every spare release 2.4 uses
+``eco4-check-floorplan``          release 2.2's floorplan check, whose placement the revision keeps
+``eco4-integration-tables``       ``doc/integration_tables_eco4.rst``
+``eco4-handoff``                  release 2.4's hand-off views in ``build/handoff_eco4``
+``eco4-handoff-check``            their read-back
+``eco4-lef-check``                release 2.4's LEF against release 1.0's pins by edge and order
+``eco4-ready-bound-netlist``      the ready bound's test on release 2.4's final netlist
+``eco4-image``                    ``doc/layout_eco4.png``, with the used spares and rerouted nets
+``power-table-eco4``              ``doc/power_table_eco4.rst`` from release 2.4's sign-off run
+``test-eco4``                     the queue skid and core reset status tests on release 2.4's RTL,
+                                  three seeds
+``test-eco4-loss``                the same on release 2.3's RTL, where each must see its fault
+``test-eco4-mutants``             both tests on mutants of release 2.4's new logic
+``test-eco-cones-tie``            the cone comparison of a gate held on a tie, and its failure case
+``eco4``                          release 2.4 from a clean checkout: the release 1.0 database and
+                                  views, release 2.2's and 2.3's layouts, ``eco4-synth`` and
+                                  ``eco4-layout``, then every part from ``eco4-signoff-check``
                                   on, each whatever the others give
 ================================  ================================================================
