@@ -8,9 +8,9 @@ of the function that every earlier release carries, and reads the ID
 - F1: with the panel off, a frame whose first beat came in the cycles
   before ``bl_ready`` fell, after a frame cut short had taken the frame
   queue's last entry, was refused and lost whole.
-- F2: a set that a frame took 3 to 7 ``clk_core`` cycles before a lone
-  ``rst_core_n`` was taken again by the next frame, while UPDATE_PENDING
-  read 0.
+- F2: a set that a frame took up to about 10 ``clk_core`` cycles before a
+  lone ``rst_core_n``, depending on the phase of ``clk_cfg``, was taken
+  again by the next frame, while UPDATE_PENDING read 0.
 
 The change connects 17 spare cells, and two of release 2.3's return to
 their ties. No cell is added, removed, moved or resized, and no
@@ -54,24 +54,30 @@ flag.
 
 Every other first-beat rule was checked for the same assumption:
 
-- ``refuse`` keeps its full-queue term. With the panel off it can no
-  longer fire, except for a first beat that takes a set with the panel off
-  after a frame with the panel on. The blender was then not held for the
-  write buffer, so such a beat counts as live (*Dipladenia-WB interface*,
-  Drop).
+- ``refuse`` keeps its full-queue term, and with the panel off it fires
+  only for first beats that ``bl_ready`` did not hold for the write
+  buffer: one that takes a set with writeback on and the panel off after a
+  frame with the panel on or writeback off, when ``bl_ready`` followed the
+  panel FIFO or was high, and one whose handshake falls in the next cycle.
+  Holding ``bl_ready`` for them would hold a live panel, or need the ready
+  selection to look at a set before it reaches ``clk_core``. They are
+  dropped as with the panel live, and the specification names them
+  (*Dipladenia-WB interface*, Ready and Drop).
 - A layout change with the panel off is accepted and restarts the buffer
   (``restart``); the flag is then held by ``pending_next``.
 - ``cut_pending`` and ``cut_tile`` drop frames in tile order whatever the
   panel setting, as Drop specifies, and the flag stays open for them.
 - ``flushing`` and ``clear_start`` drop frames for a clear that the AXI side
   asked for, also specified.
-- A first beat that finds no free word (``free_empty``) is refused. The
-  effective threshold of at least 3 words covers the beats that follow the
-  crossing beat. Each first beat that cuts a frame in a partial word returns
-  that word two cycles later, and a frame that ends on a whole word took two
-  beats for it, so the skid opens at most one word more than it returns
-  within the threshold. The directed test's random short-frame sweep at
-  thresholds of 3 to 8 words checks it.
+- A first beat that finds no free word (``free_empty``) is refused, and a
+  beat that opens a word with none free cuts its frame (``no_room``). After
+  the last open flag the free count is at least 3 words, the effective
+  threshold's floor, and four more beats can arrive. Two opening beats in a
+  row need a first beat that cuts a partial word, and that word returns to
+  the count two cycles later, so the fourth beat still finds at least one
+  word. The bound has no spare word: another pipeline stage, or a count of
+  the port beats below the one above, would break it. The same two beats
+  as above can find no free word.
 
 Settings status (F2)
 --------------------

@@ -215,6 +215,13 @@ At power-up we expect this order:
 
 - The control outputs are low from the first edge of their clock with
   the reset asserted, so a clock must run before its outputs are known.
+- From release 2.4 the settings transfer's request synchronizer and
+  acknowledge in ``clk_core`` have no reset of their own and follow the
+  register side's request, which ``rst_cfg_n`` clears. At power-up,
+  ``rst_cfg_n`` must act (its first ``clk_cfg`` edge with the reset
+  asserted) at least three ``clk_core`` cycles before the core leaves its
+  reset, or the pending bank can take an unknown set. Step 3's hold of
+  20 ns or more covers it.
 - ``rst_fab_n`` is the NoC's reset. Outstanding bursts are abandoned with
   the NoC, so ``rst_fab_n`` must be asserted only together with the NoC's
   own reset.
@@ -513,12 +520,18 @@ Release 2.4 changes
 Release 2.4 is release 2.3 with two repairs of the function (*Dipladenia-WB
 release 2.4 change plan*). The ID reads 0x5742_0204. For the chip:
 
-- With the panel off, ``bl_ready`` now falls once the frame queue holds
-  two frames and is then high at most one cycle in three until the queue
-  drains, so no frame whose first beat the blender sends before
-  ``bl_ready`` falls is lost. Frames smaller than the write buffer stall
-  the blender earlier when the AXI side lags (*Dipladenia-WB interface*,
-  Ready).
+- With the panel off and writeback on, ``bl_ready`` now falls once the
+  frame queue holds two frames and is then high at most one cycle in three
+  until the queue drains, so no frame whose first beat comes while
+  ``bl_ready`` follows the write buffer is lost. Frames smaller than the
+  write buffer stall the blender earlier when the AXI side lags, to a third
+  of the pixel rate (*Dipladenia-WB interface*, Ready).
+- The settings transfer's request synchronizer and acknowledge in
+  ``clk_core`` have no reset, so ``rst_cfg_n`` must act at least three
+  ``clk_core`` cycles before the core leaves its reset at power-up (Resets,
+  above).
+- The request synchronizer's two reset gates keep their inputs and drive
+  nothing, so their faults cannot be tested.
 - A set that a frame took before a lone ``rst_core_n`` is no longer taken
   again, so UPDATE_PENDING and the settings of the next frame agree after
   the reset. A set still waiting is taken again as before.
@@ -772,10 +785,18 @@ Known weaknesses
   blender sends in the 3 cycles before ``bl_ready`` falls is refused and
   lost whole, with no flag of its own, when a frame cut after 1 to 3 beats
   has just taken the frame queue's last entry (*Dipladenia-WB interface*,
-  Ready). Release 2.4 keeps an entry for every such beat.
-- In releases 1.0 to 2.3, a set that a frame took 3 to 7 ``clk_core``
-  cycles before a lone ``rst_core_n`` is taken again by the next frame
-  while UPDATE_PENDING reads 0, so software that relies on the reset
+  Ready). Release 2.4 keeps an entry for every such beat while
+  ``bl_ready`` follows the write buffer. Two first beats at a change from
+  a frame with the panel on or writeback off to one with writeback on and
+  the panel off still come before it does, and can be dropped as with the
+  panel live in every release. Holding ``bl_ready`` for them would hold a
+  live panel, or need the ready selection to look at a set that has not
+  yet reached ``clk_core``, so a later release with new base layers may
+  take it up.
+- In releases 1.0 to 2.3, a set that a frame took up to about 10
+  ``clk_core`` cycles before a lone ``rst_core_n``, depending on the phase
+  of ``clk_cfg``, is taken again by the next frame while UPDATE_PENDING
+  reads 0, so software that relies on the reset
   settings finds that frame written at the old BASE (*Dipladenia-WB
   interface*, Resets). Release 2.4 does not take such a set again.
 - Sign-off's ``equiv`` and ``rtl`` checks of release 2.3 decide the colour

@@ -216,14 +216,25 @@ With the panel off, such a frame's first beat is accepted, and ``bl_ready``
 falls within 4 cycles of it and stays low until the buffer is empty.
 
 A frame leaves the queue when the write buffer starts to drain it. With
-the panel off, ``bl_ready`` falls at most 3 cycles after a first beat that
-brings the queue to two frames. While the queue holds two or three frames,
-``bl_ready`` is then high at most one cycle in three, and while it holds
-four it stays low. So every first beat that the blender sends before
-``bl_ready`` falls finds an entry, and no frame is lost. In
-releases 1.0 to 2.3, ``bl_ready`` was held only while the queue was full,
-and a first beat that came in the 3 cycles before it fell, after a frame cut
-short had taken the last entry, was refused and its frame dropped.
+the panel off and writeback on, ``bl_ready`` falls at most 3 cycles after
+the handshake of a first beat that brings the queue to two frames. While the
+queue holds two or three frames, ``bl_ready`` is then high at most one cycle
+in three, and one cycle in three when nothing else holds it. While the
+queue holds four it is low, unless first beats are being dropped for a
+tile-order cut or a clear that the AXI side asked for (Drop). So a first
+beat whose handshake falls while ``bl_ready`` follows the write buffer
+always finds an entry, and no frame is lost.
+
+Two first beats come while ``bl_ready`` still follows the panel FIFO, or is
+high for a frame with writeback off: one that takes a set with writeback on
+and the panel off after a frame with the panel on or writeback off, and
+one whose handshake falls in the next cycle. Such a beat can find the queue
+full or no free word, and is then dropped as with the panel live (Drop).
+
+In releases 1.0 to 2.3, ``bl_ready`` was held only while the queue was
+full, and a first beat whose handshake fell in the 3 cycles before it fell,
+after a frame cut short had taken the last entry, was refused and its frame
+dropped.
 
 Drop
 ~~~~
@@ -239,8 +250,9 @@ that finds no room in the write buffer stops the writeback of its frame:
 
 The same happens to a frame cut by a geometry error, to a frame whose first
 beat finds the frame queue full or the buffer holding a frame of another
-layout while the panel is live (a first beat that takes a set with the
-panel off after a frame with the panel on counts as live), to a tile-order frame whose format has 16
+layout while the panel is live, to a frame whose first beat is one of the
+two that come before ``bl_ready`` follows the write buffer (Ready) and finds
+the queue full or no free word, to a tile-order frame whose format has 16
 bits per pixel or whose height is not a multiple of 4 (dropped at its first
 beat, nothing written), and to a frame cut by a reset (see Resets, Frames
 cut by a core reset).
@@ -551,7 +563,9 @@ Resets
 Each reset is asserted asynchronously and released on its own clock through a
 two-flop synchronizer. Each must be held low for at least 4 cycles of its own
 clock (20 ns for ``rst_cfg_n``), with every clock running. The resets may be
-asserted in any combination and order. No port accepts a transfer while the
+asserted in any combination and order, except at power-up, where from
+release 2.4 ``rst_cfg_n`` must act at least three ``clk_core`` cycles before
+the core leaves its reset (below). No port accepts a transfer while the
 logic behind it is in reset.
 
 .. list-table::
@@ -570,11 +584,12 @@ logic behind it is in reset.
        FIFO. Frames after the reset use the reset settings until software
        writes UPDATE again. A set still waiting in the pending bank is
        taken again by the next frame, and UPDATE_PENDING reads 1 until
-       then. A set that a frame took before the reset is not taken again,
-       and UPDATE_PENDING reads 0 once the handshake has closed. In
-       releases 1.0 to 2.3, a set taken 3 to 7 cycles before a lone core
-       reset could be taken again by the next frame while UPDATE_PENDING
-       read 0.
+       then, and so is a set whose transfer is still under way. A set that
+       a frame took before the reset is not taken again, and UPDATE_PENDING
+       reads 0 once the handshake has closed (Registers). In releases 1.0
+       to 2.3, a set taken up to about 10 ``clk_core`` cycles before a lone
+       core reset, depending on the phase of ``clk_cfg``, could be taken
+       again by the next frame while UPDATE_PENDING read 0.
    * - ``rst_fab_n``
      - AXI outputs idle (``axi_awvalid``, ``axi_wvalid``, ``axi_bready``
        low), outstanding bursts are abandoned with the NoC. The write side
@@ -676,7 +691,8 @@ release.
    * - ``rst_cfg_n`` close to ``rst_core_n``, with a set pending
      - A set pending at ``rst_core_n`` is lost if ``rst_cfg_n`` acts (its
        first ``clk_cfg`` edge with the reset asserted) two ``clk_core``
-       cycles or more before the core leaves its reset, and is taken again,
+       cycles or more before the core leaves its reset (its third
+       ``clk_core`` edge after ``rst_core_n`` rises), and is taken again,
        as after a lone core reset, if it acts later. Within a ``clk_core``
        cycle of that moment either can happen. In releases 1.0 to 2.3 the
        moment is the core leaving its reset itself.
@@ -701,6 +717,8 @@ for its own reason included, and for no other frame, and discarded those
 descriptors.
 
 All four held together for at least 20 ns return the block to its reset
-state. Every control output (``bl_ready``, ``axi_awvalid``, ``axi_wvalid``,
+state, at power-up too. The request synchronizer and acknowledge of the
+settings transfer in ``clk_core`` have no reset from release 2.4 and take
+their value from the register side's request, which ``rst_cfg_n`` clears. Every control output (``bl_ready``, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_bready``, ``pn_valid``, ``cfg_ack``, ``cfg_irq``) is known and low
 from the first clock edge of its domain with the reset asserted.

@@ -165,7 +165,7 @@ reason = "The open-frame flag is a level held from the core reset until the clea
 scheme = "qualified"
 from = ["u_settings_cdc.transfer_q"]
 to = ["u_settings_cdc.pending_settings"]
-reason = "The transfer copy is loaded before the request rises and held until the acknowledge returns. clk_core copies it into the pending bank only on the rise of its request synchronizer (u_settings_cdc.u_request_sync)."
+reason = "The transfer copy is loaded before the request rises and held until the acknowledge returns. clk_core copies it into the pending bank only while its request synchronizer (u_settings_cdc.u_request_sync) is high and no acknowledge stands, once at each rise of the request and once more after a core reset that came before the take, when the copy has long been still."
 
 [[crossing]]
 scheme = "qualified"

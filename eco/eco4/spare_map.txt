@@ -67,7 +67,7 @@ connect u_settings_cdc._1732_ A1 u_settings_cdc._0247_
 connect u_settings_cdc._1732_ B1 u_settings_cdc._0247_
 
 # The request synchronizer loses the core reset. Its reset net keeps every
-# pin, because it carries wiring on M5 and M6: the first stage's hold buffer
+# pin, because it carries wiring on M5 to M7: the first stage's hold buffer
 # takes request_q itself, and the second stage takes an INV of the first
 # stage's QN. The AND2 and NOR2 that applied the reset keep their inputs and
 # lose their outputs.
