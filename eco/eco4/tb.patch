@@ -37,10 +37,166 @@ diff -ruN a/tb/dipladenia_tb_pkg.sv b/tb/dipladenia_tb_pkg.sv
        if (f.resolved())
          return f.bursts_written < f.bursts_expected() && f.model.address(f.bursts_written) == addr;
        for (int c = 0; c < f.candidates.size(); c++)
+diff -ruN a/tb/dipladenia_wb_cfg_status.svh b/tb/dipladenia_wb_cfg_status.svh
+--- a/tb/dipladenia_wb_cfg_status.svh
++++ b/tb/dipladenia_wb_cfg_status.svh
+@@ -0,0 +1,152 @@
++  // UPDATE_PENDING AFTER A CONFIGURATION RESET
++  // The old set waits in clk_core when rst_cfg_n drops its request. The new set is then written, and
++  // UPDATE and the first beat of the next frame start k clk_core cycles apart, so that the beat takes the
++  // old set before, in or after the cycle that copies the new one. UPDATE_PENDING read after that frame
++  // must be 1 if the frame ran with the old set and 0 if it ran with the new one, and a second frame
++  // must take the new set.
++  localparam int CFG_STATUS_STEPS = 48;
++  localparam int CFG_STATUS_PASSES = 2;
++  localparam int CFG_STATUS_AIMED = 24;    // trials aimed at the cycle that copies the new set
++
++  int cfg_status_new;
++  int cfg_status_old;
++  int cfg_status_meets[CFG_STATUS_STEPS];
++  int cfg_status_aim = -1;                 // k that puts the take in the copy's cycle, once seen
++
++  // COVERAGE PROBE
++  // The take and the copy are internal. A probe bound into this bench by the test's own build records
++  // the first cycle of each while armed, and without it the coverage check fails.
++  logic   copy_probe_present = 1'b0;
++  logic   copy_probe_armed = 1'b0;
++  longint copy_probe_cycle = 0;
++  longint copy_probe_take;                 // first take of the pending set, or -1
++  longint copy_probe_copy;                 // first copy of a requested set, or -1
++  int     copy_probe_meets;                // cycles with a take and a copy
++
++  task automatic cfg_status_trial(int k);
++    frame_settings_t old_set = plain_settings(SKID_WIDTH, 2, FORMAT_ARGB8888, 1'b0);
++    frame_settings_t new_set = plain_settings(SKID_WIDTH, 2, FORMAT_ARGB8888, 1'b0);
++    frame_record first;
++    frame_record second;
++    realtime start;
++    logic [31:0] status;
++    logic [31:0] after;
++    int old_written;
++    int new_written;
++
++    // Old set waiting in clk_core, its request dropped by rst_cfg_n
++    wait_update_taken();
++    load_settings(old_set);
++    wait_crossed();
++    pulse_reset(RESET_CFG);
++    repeat (4)
++      @(posedge clk_cfg);
++    write_settings(new_set);
++    software.pending = 1'b0;
++
++    // UPDATE, and the first beat k cycles after the write starts
++    first = new(software.frame_count, new_set, OUTCOME_EITHER);
++    first.add_candidate(old_set);
++    software.frame_count++;
++    scoreboard.add_frame(first);
++    aw_times.delete();
++    aw_addresses.delete();
++    start = $realtime;
++    copy_probe_take = -1;
++    copy_probe_copy = -1;
++    copy_probe_meets = 0;
++    copy_probe_armed = 1'b1;
++    fork
++      update();
++      begin
++        repeat (k + 1)
++          @(posedge clk_core);
++        stream_beats(first, -1);
++        stream_idle();
++      end
++    join
++    status_quiet(first);
++    copy_probe_armed = 1'b0;
++    reg_read(REG_STATUS, status);
++    old_written = bursts_at(old_set, start);
++    new_written = bursts_at(new_set, start);
++    if (copy_probe_meets > 0)
++      cfg_status_meets[k]++;
++    if (copy_probe_take >= 0 && copy_probe_copy >= 0)
++      cfg_status_aim = k + int'(copy_probe_copy - copy_probe_take);
++
++    // Second frame, with the new set
++    second = new(software.frame_count, new_set, OUTCOME_EITHER);
++    software.frame_count++;
++    scoreboard.add_frame(second);
++    start = $realtime;
++    @(posedge clk_core);
++    stream_beats(second, -1);
++    stream_idle();
++    status_quiet(second);
++    reg_read(REG_STATUS, after);
++
++    // STATUS against the frames
++    if (new_written == burst_count(new_set)) begin
++      cfg_status_new++;
++      if (status[0])
++        fail($sformatf("STATUS MISMATCH: k=%0d: the first frame took the set written after rst_cfg_n, and UPDATE_PENDING read 1",
++                       k));
++    end else if (old_written == burst_count(old_set)) begin
++      cfg_status_old++;
++      if (!status[0])
++        fail($sformatf("STATUS MISMATCH: k=%0d: UPDATE_PENDING read 0, but the first frame ran with the set from before rst_cfg_n",
++                       k));
++    end else
++      fail($sformatf("bench: k=%0d: the first frame wrote %0d bursts at the old set's base and %0d at the new one's", k,
++                     old_written, new_written));
++    new_written = bursts_at(new_set, start);
++    if (new_written != burst_count(new_set))
++      fail($sformatf("SET LOST: k=%0d: the second frame wrote %0d of %0d bursts at the base of the set written after rst_cfg_n",
++                     k, new_written, burst_count(new_set)));
++    if (after[0])
++      fail($sformatf("STATUS MISMATCH: k=%0d: UPDATE_PENDING still reads 1 after the second frame", k));
++
++    software.active_set = new_set;
++    software.pending = 1'b0;
++    software.status_unknown = 1'b0;
++  endtask
++
++  // TEST
++  task automatic test_cfg_reset_status();
++    string meets = "";
++    int aimed = 0;
++    int total = 0;
++    start_run(40.0);
++    u_memory.latency = 60.0;
++    u_memory.latency_jitter = 0.0;
++    quiet_ns = 60.0;
++    failure_limit = 500;
++    for (int pass = 0; pass < CFG_STATUS_PASSES; pass++)
++      for (int k = 0; k < CFG_STATUS_STEPS; k++)
++        cfg_status_trial(k);
++
++    // The copy's cycle drifts against the register clock, so each aimed trial corrects k by the
++    // distance from the take to the copy seen in the trial before.
++    while (aimed < CFG_STATUS_AIMED && cfg_status_aim >= 0) begin
++      cfg_status_trial((cfg_status_aim < CFG_STATUS_STEPS) ? cfg_status_aim : CFG_STATUS_STEPS - 1);
++      aimed++;
++    end
++
++    for (int k = 0; k < CFG_STATUS_STEPS; k++)
++      if (cfg_status_meets[k] > 0) begin
++        meets = $sformatf("%s %0d(%0d)", meets, k, cfg_status_meets[k]);
++        total += cfg_status_meets[k];
++      end
++    note($sformatf("coverage: k from 0 to %0d, %0d trials each and %0d aimed; the first frame ran with the new set in %0d and with the old one in %0d",
++                   CFG_STATUS_STEPS - 1, CFG_STATUS_PASSES, aimed, cfg_status_new, cfg_status_old));
++    note($sformatf("coverage: the first beat took the old set in the cycle that copied the new one in %0d trials, at k%s",
++                   total, meets));
++    if (cfg_status_new == 0 || cfg_status_old == 0)
++      fail("COVERAGE: the first frame was not seen to run with both sets");
++    if (!copy_probe_present)
++      fail("COVERAGE: no probe of the pending bank in this build");
++    else if (total == 0)
++      fail("COVERAGE: no first beat took the old set in the cycle that copied the new one");
++    check_image("configuration reset status");
++  endtask
 diff -ruN a/tb/dipladenia_wb_core_status.svh b/tb/dipladenia_wb_core_status.svh
 --- a/tb/dipladenia_wb_core_status.svh
 +++ b/tb/dipladenia_wb_core_status.svh
-@@ -0,0 +1,174 @@
+@@ -0,0 +1,179 @@
 +  // UPDATE_PENDING AFTER A CORE RESET
 +  // A frame's first beat takes a set at clk_core edge 0, and a lone rst_core_n is asserted in cycle k
 +  // after it. The next frame must agree with STATUS read after the clears: with UPDATE_PENDING set it
@@ -190,11 +346,16 @@ diff -ruN a/tb/dipladenia_wb_core_status.svh b/tb/dipladenia_wb_core_status.svh
 +  task automatic test_core_reset_status();
 +    string pending = "";
 +    string empty = "";
++    logic [31:0] id;
 +    start_run(40.0);
 +    u_memory.latency = 60.0;
 +    u_memory.latency_jitter = 0.0;
 +    quiet_ns = 60.0;
 +    failure_limit = 500;
++    reg_read(REG_ID, id);
++    if (id !== ID_VALUE)
++      fail($sformatf("ID MISMATCH: ID reads %h, expected %h", id, ID_VALUE));
++
 +    for (int pass = 0; pass < STATUS_PASSES; pass++)
 +      for (int k = STATUS_FIRST; k <= STATUS_LAST; k++)
 +        status_trial(k);
@@ -218,7 +379,7 @@ diff -ruN a/tb/dipladenia_wb_core_status.svh b/tb/dipladenia_wb_core_status.svh
 diff -ruN a/tb/dipladenia_wb_queue_skid.svh b/tb/dipladenia_wb_queue_skid.svh
 --- a/tb/dipladenia_wb_queue_skid.svh
 +++ b/tb/dipladenia_wb_queue_skid.svh
-@@ -0,0 +1,397 @@
+@@ -0,0 +1,429 @@
 +  // QUEUE SKID
 +  // Frames of one line go back to back while AW is stalled, so that the frame queue fills and a first
 +  // beat can be accepted in the cycles before bl_ready falls. With the panel off, every complete frame
@@ -395,6 +556,9 @@ diff -ruN a/tb/dipladenia_wb_queue_skid.svh b/tb/dipladenia_wb_queue_skid.svh
 +  int low_threshold_cases;
 +  realtime last_cut_start;
 +  realtime next_whole_start;
++  logic    room_check = 1'b0;              // the case keeps the layout of the case before
++  logic    ready_at_start;
++  int      room_cases;
 +
 +  task automatic skid_case(frame_settings_t s, int lengths[$], int watch, realtime stall_ns, realtime release_at,
 +                           int count_from, string what, output int fills, output int hits);
@@ -424,6 +588,7 @@ diff -ruN a/tb/dipladenia_wb_queue_skid.svh b/tb/dipladenia_wb_queue_skid.svh
 +    if (count_from >= 0)
 +      b_stall(1'b1);
 +    stream_watch = 1'b1;
++    ready_at_start = bl_ready;
 +    fork
 +      begin
 +        @(posedge clk_core);
@@ -492,6 +657,26 @@ diff -ruN a/tb/dipladenia_wb_queue_skid.svh b/tb/dipladenia_wb_queue_skid.svh
 +                       f.bursts_written, f.bursts_expected(), where));
 +      end
 +    end
++
++    // Ready with one frame queued
++    // The case starts on an empty queue and buffer, so nothing may hold bl_ready before the handshake
++    // of the second frame's first beat. A fall that this beat causes is seen one edge after it at the
++    // earliest.
++    if (room_check) begin
++      realtime second = frames[1].first_beat_accepted ? frames[1].first_beat_time : $realtime;
++      room_cases++;
++      if (ready_at_start !== 1'b1)
++        fail($sformatf("READY HELD: %s: bl_ready low at the start, with the queue empty", what));
++      else if (ready_falls.size() > 0 && ready_falls[0] <= second) begin
++        if (frames[0].first_beat_accepted && ready_falls[0] > frames[0].first_beat_time)
++          fail($sformatf("READY HELD: %s: bl_ready fell in cycle %0d of %s, the only frame in the queue", what,
++                         cycles_between(frames[0].first_beat_time, ready_falls[0]), frames[0].name()));
++        else
++          fail($sformatf("READY HELD: %s: bl_ready fell before the first beat of %s, with the queue empty", what,
++                         frames[0].name()));
++      end
++    end
++
 +    if (aw_times.size() != bursts)
 +      fail($sformatf("FRAME LOST: %s: %0d bursts issued for %0d complete frames of %0d bursts in all", what,
 +                     aw_times.size(), complete, bursts));
@@ -593,9 +778,14 @@ diff -ruN a/tb/dipladenia_wb_queue_skid.svh b/tb/dipladenia_wb_queue_skid.svh
 +    wait_crossed();
 +    software.pending = 1'b0;
 +    software.active_set = s;
++
++    // The first case sets the write buffer's layout, and a random case may change it.
 +    for (int whole = 10; whole <= 14; whole++)
-+      for (int kind = 0; kind < SKID_KINDS; kind++)
++      for (int kind = 0; kind < SKID_KINDS; kind++) begin
 +        skid_directed(s, whole, kind);
++        room_check = 1'b1;
++      end
++    room_check = 1'b0;
 +    for (int index = 0; index < SKID_RANDOM_CASES; index++)
 +      skid_random(index);
 +    wait_update_taken();
@@ -614,26 +804,31 @@ diff -ruN a/tb/dipladenia_wb_queue_skid.svh b/tb/dipladenia_wb_queue_skid.svh
 +    end
 +    note($sformatf("coverage random: %0d cases (%0d at a threshold of 3 to 8 words), %0d frames, %0d cut, %0d cut frames filled the queue, %0d complete frames started in the skid",
 +                   random_cases, low_threshold_cases, random_frames, random_cut, random_fills, random_hits));
++    note($sformatf("coverage one frame queued: bl_ready checked in %0d directed cases", room_cases));
++    if (room_cases == 0)
++      fail("COVERAGE: bl_ready was not checked with one frame queued");
 +    check_image("queue skid");
 +  endtask
 diff -ruN a/tb/dipladenia_wb_tests.svh b/tb/dipladenia_wb_tests.svh
 --- a/tb/dipladenia_wb_tests.svh
 +++ b/tb/dipladenia_wb_tests.svh
-@@ -482,6 +482,8 @@
+@@ -482,6 +482,9 @@
    `include "dipladenia_wb_cases.svh"
    `include "dipladenia_wb_core_cut.svh"
    `include "dipladenia_wb_panel_clear.svh"
 +  `include "dipladenia_wb_queue_skid.svh"
 +  `include "dipladenia_wb_core_status.svh"
++  `include "dipladenia_wb_cfg_status.svh"
  
    // MAIN
    initial begin
-@@ -505,6 +507,8 @@
+@@ -505,6 +508,9 @@
        "settings":    test_settings();
        "core_reset_cut": test_core_reset_cut();
        "panel_clear": test_panel_clear();
 +      "queue_skid":  test_queue_skid();
 +      "core_reset_status": test_core_reset_status();
++      "cfg_reset_status": test_cfg_reset_status();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
      end_run();

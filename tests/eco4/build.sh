@@ -1,9 +1,10 @@
 #!/bin/sh
-# Usage: build.sh SRC OUT
+# Usage: build.sh SRC OUT [FILE...]
 set -eu
 
 src=$1
 out=$2
+shift 2
 jobs=${ECO4_JOBS:-4}
 [ "$jobs" -le 4 ] || jobs=4
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -30,7 +31,7 @@ rm -rf "$out/obj"
 if ! { verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
          -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
          -j "$jobs" -Mdir "$out/obj" --prefix Vbench --top-module "$top" -o bench $includes \
-         "$root/tests/unit/kit_cells.sv" $sources &&
+         "$root/tests/unit/kit_cells.sv" $sources "$@" &&
        make -C "$out/obj" -f "$root/tests/lockstep/bench_build.mk" -j "$jobs" Vbench__pch.h.fast.gch Vbench__pch.h.slow.gch &&
        make -C "$out/obj" -f "$root/tests/lockstep/bench_build.mk" -j "$jobs"; } > "$out/build.log" 2>&1; then
   echo "eco4: FAIL (no build, see $out/build.log)"

@@ -1,6 +1,7 @@
 # RELEASE 2.4 TESTS
-# The queue skid and core reset status tests on release 2.4's sources, and
-# on release 2.3's RTL with release 2.4's bench and model, where each must
+# The queue skid, core reset status and configuration reset status tests on
+# release 2.4's sources and on mutants of its new logic. The first two also
+# run on release 2.3's RTL with release 2.4's bench and model, where each must
 # see its failure. Builds go to build/eco4_bench.
 ECO4_PATCHES ?= $(ECO3_PATCHES) $(sort $(wildcard eco/eco4/*.patch))
 ECO4_BENCH   ?= build/eco4_bench
@@ -15,3 +16,9 @@ test-eco4:
 test-eco4-loss:
 	ECO4_PATCHES="$(ECO4_PATCHES)" ECO4_RTL_PATCHES="$(ECO3_PATCHES)" ECO4_SEEDS="$(ECO4_SEEDS)" \
 	  sh tests/eco4/eco4.sh loss $(ECO4_BENCH)/eco4_loss
+
+.PHONY: test-eco4-mutants
+
+test-eco4-mutants:
+	ECO4_PATCHES="$(ECO4_PATCHES)" ECO4_RTL_PATCHES="$(ECO3_PATCHES)" \
+	  sh tests/eco4/mutants.sh $(ECO4_BENCH)/mutants

@@ -10,7 +10,6 @@ cd "$root"
 seeds=${ECO4_SEEDS:-1 2 3}
 jobs=${ECO4_JOBS:-4}
 [ "$jobs" -le 4 ] || jobs=4
-tests="queue_skid core_reset_status"
 label="eco4 $mode"
 
 die() {
@@ -28,13 +27,16 @@ message() {
 
 coverage_lines() {
   case $1 in
-    queue_skid) echo 7 ;;
+    queue_skid) echo 8 ;;
+    cfg_reset_status) echo 2 ;;
     *) echo 3 ;;
   esac
 }
 
+# Release 2.3 does not have the fault that the configuration reset status test looks for.
 case $mode in
-  pass|loss) ;;
+  pass) tests="queue_skid core_reset_status cfg_reset_status" ;;
+  loss) tests="queue_skid core_reset_status" ;;
   *) die "unknown mode $mode" ;;
 esac
 [ -n "${ECO4_PATCHES:-}" ] || die "ECO4_PATCHES not set"
@@ -62,7 +64,7 @@ done
 
 # BUILD
 start=$(date +%s)
-ECO4_JOBS=$jobs sh tests/eco4/build.sh "$out/src" "$out" || die "no build"
+ECO4_JOBS=$jobs sh tests/eco4/build.sh "$out/src" "$out" tests/eco4/cfg_status_probe.sv || die "no build"
 echo "$label: built in $(( $(date +%s) - start )) s"
 
 # RUNS

@@ -1,0 +1,3 @@
+# Damages: pixel_input.sv
+# input_start stuck at 0
+s/^\(  assign input_start = \)frame_start;/\11'b0;/

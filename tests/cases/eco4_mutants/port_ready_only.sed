@@ -1,0 +1,3 @@
+# Damages: frame_admission.sv
+# port beats from port_ready alone
+s/^\(                         + {2'b00, port_ready\) | wb_room\(, 1'b0};\)/\1\2/

@@ -1,0 +1,3 @@
+# Damages: frame_admission.sv
+# room flag without queue_short
+s/^\(                   | (!pending_next & \)!queue_short & /\1/
