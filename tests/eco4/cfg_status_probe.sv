@@ -1,4 +1,4 @@
-// Coverage probe of the configuration reset status test: takes and copies of the pending bank, once a cycle.
+// Coverage probe of the reset status tests: takes and copies of the pending bank, and sets crossing at a core reset.
 module cfg_status_probe;
 
   always @(negedge dipladenia_wb_tb.clk_core) begin
@@ -17,8 +17,15 @@ module cfg_status_probe;
     end
   end
 
-  initial
+  always @(negedge dipladenia_wb_tb.rst_core_n)
+    if (dipladenia_wb_tb.crossing_probe_armed && dipladenia_wb_tb.dut.u_settings_cdc.request_q === 1'b1 &&
+        dipladenia_wb_tb.dut.u_settings_cdc.pending_q === 1'b0)
+      dipladenia_wb_tb.crossing_probe_in_flight++;
+
+  initial begin
     dipladenia_wb_tb.copy_probe_present = 1'b1;
+    dipladenia_wb_tb.crossing_probe_present = 1'b1;
+  end
 
 endmodule
 

@@ -1,6 +1,7 @@
 # RELEASE 2.4 TESTS
-# The queue skid, core reset status and configuration reset status tests on
-# release 2.4's sources and on mutants of its new logic. The first two also
+# The queue skid, queue threshold, core reset status and configuration reset
+# status tests on release 2.4's sources, and the same tests but the threshold
+# test on mutants of its new logic. The queue skid and core reset status tests also
 # run on release 2.3's RTL with release 2.4's bench and model, where each must
 # see its failure. Builds go to build/eco4_bench.
 ECO4_PATCHES ?= $(ECO3_PATCHES) $(sort $(wildcard eco/eco4/*.patch))

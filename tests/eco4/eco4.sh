@@ -20,22 +20,24 @@ die() {
 # The message each test gives for release 2.3's fault, and its number of coverage lines.
 message() {
   case $1 in
-    queue_skid) echo "FRAME LOST" ;;
+    queue_skid | queue_threshold) echo "FRAME LOST" ;;
     *) echo "STATUS MISMATCH" ;;
   esac
 }
 
 coverage_lines() {
   case $1 in
-    queue_skid) echo 8 ;;
+    queue_skid) echo 11 ;;
+    queue_threshold) echo 1 ;;
     cfg_reset_status) echo 2 ;;
-    *) echo 3 ;;
+    *) echo 5 ;;
   esac
 }
 
-# Release 2.3 does not have the fault that the configuration reset status test looks for.
+# Release 2.3 does not have the fault that the configuration reset status test looks for, and the
+# threshold test looks for none of its faults.
 case $mode in
-  pass) tests="queue_skid core_reset_status cfg_reset_status" ;;
+  pass) tests="queue_skid queue_threshold core_reset_status cfg_reset_status" ;;
   loss) tests="queue_skid core_reset_status" ;;
   *) die "unknown mode $mode" ;;
 esac
@@ -64,7 +66,8 @@ done
 
 # BUILD
 start=$(date +%s)
-ECO4_JOBS=$jobs sh tests/eco4/build.sh "$out/src" "$out" tests/eco4/cfg_status_probe.sv || die "no build"
+ECO4_JOBS=$jobs sh tests/eco4/build.sh "$out/src" "$out" tests/eco4/cfg_status_probe.sv tests/eco4/room_probe.sv ||
+  die "no build"
 echo "$label: built in $(( $(date +%s) - start )) s"
 
 # RUNS
