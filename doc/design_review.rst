@@ -1199,3 +1199,157 @@ Cases that passed:
   it only once a new set has reached ``clk_core``. A ``rst_pix_n`` that
   meets the end of a clear drops the request for one cycle, which acts as
   a new clear and falls under M1.
+
+Release 2.4 review
+------------------
+
+The release 2.4 change plan (*Dipladenia-WB release 2.4 change plan*), the
+patched RTL, the specification (Ready, Drop, Settings, Resets), the spare
+map and the three directed tests were read against the two faults. The
+review ran its own simulations: a harness of the real ``pixel_input`` and
+``frame_admission`` with a modelled queue and drain (3 million cycles a
+seed, release 2.3 for comparison), a full-block test added to a copy of the
+bench that switches writeback and the panel between frames, sweeps of
+``settings_cdc`` against both resets (2,250 trials at each of seven clock
+skews, core resets of 3.8, 12 and 150 ns), and a power-up check with
+four-state values. The spare map was checked gate by gate against the
+netlist. The layout, the cone comparison and sign-off were not rerun for
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - The room flag counts only beats that ``wb_room`` lets through. A
+       first beat that takes a set with writeback on and the panel off
+       after a frame with the panel on or writeback off, and a first beat
+       in the next cycle, are accepted while ``bl_ready`` follows the panel
+       FIFO or is high, and can meet a full queue or no free word. The
+       review's bench lost such a frame with a full queue, and its harness
+       saw 20 to 32 such refusals a seed, none on the ``wb_room`` path.
+     - medium
+     - Holding ``bl_ready`` for them would hold a live panel, or need the
+       ready selection to look at a set before it reaches ``clk_core``,
+       which a metal-only change cannot carry. Done: the specification
+       names the two beats and drops them as with the panel live, and the
+       integration notes list them as open.
+     - specification, Ready and Drop; integration notes, Known weaknesses
+   * - N2
+     - The plan cited ``queue_skid``'s short-frame sweep at thresholds of
+       3 to 8 words for the no-free-word rule, but the free count never
+       fell below 1,936 words in it.
+     - medium
+     - Done: the plan gives the bound instead, and a test of its own
+       holds the count at the threshold with 1,920-pixel lines (6 of 14
+       cases met an opening beat with 3 free words or fewer).
+     - ``queue_threshold`` in ``make test-eco4``
+   * - N3
+     - After the last open flag the free count is at least 3 words and
+       four beats can follow; a first beat cutting a partial word returns
+       it two cycles later, so the fourth finds at least one word. The
+       harness saw opening beats with one word free and none with zero.
+     - low
+     - Done: the bound is in the plan, with the note that another stage or
+       a smaller port count would break it.
+     - the plan; ``make test-eco4``
+   * - N4
+     - The request synchronizer and acknowledge have no reset. If the core
+       leaves reset less than about 3 cycles after ``rst_cfg_n`` first acts
+       at power-up, they are unknown, and the pending bank could take the
+       unreset transfer copy.
+     - medium
+     - Done: the interface and the integration notes require ``rst_cfg_n``
+       to act three ``clk_core`` cycles before the core leaves its reset at
+       power-up, which the 20 ns power-up hold covers.
+     - specification, Resets; integration notes, Resets
+   * - N5
+     - The window of release 2.3's fault is not 3 to 7 cycles: the review
+       saw 0 to 8, and the loss run 1 to 10, with the ``clk_cfg`` phase.
+     - low
+     - Done: "up to about 10 ``clk_core`` cycles, depending on the phase of
+       ``clk_cfg``".
+     - ``make test-eco4-loss``
+   * - N6
+     - The Ready paragraph says "with the panel off" for "with the panel off
+       and writeback on", counts from no defined moment, claims the flag
+       stays low with four frames during a tile-order cut and a clear, and
+       gives no rate.
+     - low
+     - Done: counted from the handshake, with the rate and the exceptions.
+     - specification, Ready; ``queue_skid`` (READY HELD)
+   * - N7
+     - The Drop text put the exception beside the other-layout term, which
+       uses the new frame's own set, and left out the no-free-word refusal
+       of the same beat.
+     - low
+     - Done: Drop names the two beats of N1 and both terms.
+     - specification, Drop
+   * - N8
+     - "The core leaves its reset" is not defined, and the ``rst_core_n`` row
+       does not cover a set still crossing.
+     - low
+     - Done: the third ``clk_core`` edge after ``rst_core_n`` rises, and a
+       crossing set is taken again with UPDATE_PENDING 1.
+     - specification, Resets; ``core_reset_status``
+   * - N9
+     - ``core_reset_status`` uses only the 4-cycle reset, only a set already
+       in the pending bank, and no ``rst_cfg_n`` near the core's release.
+       The review's sweeps found no error.
+     - low
+     - Done: longer resets (12 and 150 ns), a reset while the set
+       crosses, and ``rst_cfg_n`` from 6 cycles before to after the
+       core's release, where the set was lost at 2 cycles or more before
+       and taken again from 1 cycle, as specified.
+     - ``core_reset_status`` in ``make test-eco4``
+   * - N10
+     - ``queue_skid`` uses one set, the panel off, 32 bpp only, cuts by
+       ``bl_sof`` only, and never checks the documented timing of
+       ``bl_ready``.
+     - low
+     - Done: 16 bpp cases, cuts by a ``bl_eol`` error, and READY LATE and
+       READY RATE checks of the fall and the rate, which fail on release
+       2.3 and on a bound of four.
+     - ``queue_skid`` in ``make test-eco4``
+   * - N11
+     - Counting the two port beats as two whenever either flag is high
+       gives the blender one cycle in three with two or three frames
+       queued, where an exact count would give more.
+     - low
+     - Kept, for fewer spare cells. Done: the rate is in the specification
+       and the integration notes.
+     - specification, Ready
+   * - N12
+     - No routed timing or equivalence of release 2.4 had been reported.
+     - low
+     - Done by sign-off: every slack item, ``equiv`` with 7,439 of 7,439
+       registers proved, and the routed paths of the change in the run
+       record.
+     - run record R29
+   * - N13
+     - The two dead reset gates leave untestable faults; the crossing
+       reason of the pending bank's copy still said "only on the rise"; the
+       map said M5 and M6 where the reset nets reach M7.
+     - low
+     - Done: the integration notes state the untestable faults, and the
+       reason and the map comment are corrected.
+     - integration notes; ``signoff/dipladenia_wb_eco4.toml``
+
+Cases that passed:
+
+- The room condition, counted over the exact pipeline (handshake, input
+  register, admission stage; flag, ``wb_room``, ``bl_ready``), is enough for
+  every first beat that ``wb_room`` governs. Ignoring the queue's pop is
+  on the safe side, a switch onto the write-buffer path counts correctly,
+  and the flag cannot hold the blender for ever, since the drain can always
+  start the head of the queue.
+- After a lone ``rst_core_n`` at any cycle and of any length, UPDATE_PENDING
+  and the next frame agreed in every trial, and the boundary for
+  ``rst_cfg_n`` close to the core's release is two cycles, as specified.
+- Each gate of the map gives the plan's term, and the closing term expands
+  to exactly ``k + a + b + 2 (bl_ready | wb_room) >= 4``.

@@ -693,7 +693,8 @@ release.
        first ``clk_cfg`` edge with the reset asserted) two ``clk_core``
        cycles or more before the core leaves its reset (its third
        ``clk_core`` edge after ``rst_core_n`` rises), and is taken again,
-       as after a lone core reset, if it acts later. Within a ``clk_core``
+       as after a lone core reset, if it acts later, while UPDATE_PENDING
+       reads 0 as after a lone ``rst_cfg_n``. Within a ``clk_core``
        cycle of that moment either can happen. In releases 1.0 to 2.3 the
        moment is the core leaving its reset itself.
    * - ``rst_fab_n`` together with ``rst_core_n`` or within the bound
