@@ -431,11 +431,12 @@ Target                            Result
 ``eco4-ready-bound-netlist``      the ready bound's test on release 2.4's final netlist
 ``eco4-image``                    ``doc/layout_eco4.png``, with the used spares and rerouted nets
 ``power-table-eco4``              ``doc/power_table_eco4.rst`` from release 2.4's sign-off run
-``test-eco4``                     the queue skid, core reset status and configuration reset status
-                                  tests on release 2.4's RTL, three seeds
+``test-eco4``                     the queue skid, queue threshold, core reset status and
+                                  configuration reset status tests on release 2.4's RTL, three seeds
 ``test-eco4-loss``                the queue skid and core reset status tests on release 2.3's RTL,
                                   where each must see its fault
-``test-eco4-mutants``             the three tests on mutants of release 2.4's new logic
+``test-eco4-mutants``             the queue skid, core reset status and configuration reset status
+                                  tests on mutants of release 2.4's new logic
 ``test-eco-cones-tie``            the cone comparison of a gate held on a tie, and its failure case
 ``eco4``                          release 2.4 from a clean checkout: the release 1.0 database and
                                   views, release 2.2's and 2.3's layouts, ``eco4-synth`` and
