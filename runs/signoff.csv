@@ -83,6 +83,20 @@ dipladenia_wb_eco3,setup_slack_ns,0.018883
 dipladenia_wb_eco3,synth_cells,28624
 dipladenia_wb_eco3,timed_endpoints,33658
 dipladenia_wb_eco3,wire_length_um,324387
+dipladenia_wb_eco4,bench_pixels_per_cycle,1.9974
+dipladenia_wb_eco4,cell_area_um2,5587.67
+dipladenia_wb_eco4,core_area_um2,30793
+dipladenia_wb_eco4,die_area_um2,32360.6
+dipladenia_wb_eco4,excepted_endpoints,720
+dipladenia_wb_eco4,exceptions,14
+dipladenia_wb_eco4,hold_slack_ns,0.009997
+dipladenia_wb_eco4,max_delays_ns,0.833
+dipladenia_wb_eco4,period_ns,0.833
+dipladenia_wb_eco4,power_mw,67.0394
+dipladenia_wb_eco4,setup_slack_ns,0.019158
+dipladenia_wb_eco4,synth_cells,28015
+dipladenia_wb_eco4,timed_endpoints,33658
+dipladenia_wb_eco4,wire_length_um,324863
 dipladenia_wb_lowpower,bench_pixels_per_cycle,1.9974
 dipladenia_wb_lowpower,cell_area_um2,5585.5
 dipladenia_wb_lowpower,core_area_um2,31728.4
