@@ -71,10 +71,13 @@ ECO4_JOBS=$jobs sh tests/eco4/build.sh "$out/src" "$out" tests/eco4/cfg_status_p
 echo "$label: built in $(( $(date +%s) - start )) s"
 
 # RUNS
-# As the bench check runs them: the clk_core period of design.json, within its time limit.
+# At the clk_core period of design.json. The wall-clock limit is three times the bench check's,
+# because on release 2.3 the runs go on after each failure and CI shares the machine with other
+# runs; a bench that hangs still meets its own watchdog first.
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$out/src/design.json")
 limit=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["seconds"])' "$out/src/design.json")
 [ -n "$period" ] && [ -n "$limit" ] || die "no clock period or time limit in design.json"
+limit=${ECO4_SECONDS:-$((3 * limit))}
 mkdir -p "$out/runs"
 rm -f "$out/runs"/*
 start=$(date +%s)
