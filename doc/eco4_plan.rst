@@ -141,11 +141,9 @@ Of 11,138 common sinks, 249 differ without the map
      - 3
      - the ID
 
-The comparison found one fault of its own: ``eco_cones.py`` evaluated a
-constant-one Liberty function (``TIEHIx1``) as one vector of 16,384, so a
-gate held on a tie high differed. It now sets every vector, and the pair in
-``tests/cases/eco_cones_tie`` fails with the tie low (``make
-test-eco-cones-tie``).
+A constant-one Liberty function (``TIEHIx1``) sets every vector of the
+comparison, which the pair in ``tests/cases/eco_cones_tie`` checks, with a
+case that takes the tie low and must fail (``make test-eco-cones-tie``).
 
 Mapping onto spares
 -------------------
