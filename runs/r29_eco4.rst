@@ -269,3 +269,8 @@ CI
 after each failure, reached the bench check's 40 s wall-clock limit under
 that load. Commit 0550027 gives the directed runs three times that limit;
 the target then passed under the same load and failed with a 5 s limit.
+A second trial in a fresh clone of 0550027, with an empty ``HOME`` and only
+``PATH``, over the first trial's build folder (so the stages that the first
+trial had finished were reused), ended with exit 0 after 5,274 s: every
+function check, the four release 2.4 tests and their loss run, the tie case
+and the flow, early sign-off and equivalence steps passed.
