@@ -314,8 +314,10 @@ AXI4 write
   a 4 KB boundary. W beats follow AW order, and WSTRB is all ones.
 - With the panel off, the block sustains two 32-bpp pixels a cycle
   (8.48 GB/s, or 9.6 GB/s in releases 2.0 and later) for a write latency
-  of up to 0.95 us from AW to B. A longer latency holds the blender, or,
-  with the panel live, drops the frame's writeback and flags it.
+  of up to 0.95 us from AW to B, in frames of 2 KB or more. At most eight
+  frames are in flight, so smaller frames sent back to back go slower. A
+  longer latency holds the blender, or, with the panel live, drops the
+  frame's writeback and flags it.
 
 Panel
 -----
