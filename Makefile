@@ -964,5 +964,10 @@ area:
 # cells (flow/eco4.mk).
 -include flow/eco4.mk
 
+# RELEASE 2.5
+# The repair of frame starts with the panel off before bl_ready follows the
+# write buffer, laid out anew with release 2.2's recipe (flow/eco5.mk).
+-include flow/eco5.mk
+
 -include scripts/power_table.mk
 -include tests/lockstep/lockstep.mk
