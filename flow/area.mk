@@ -32,7 +32,7 @@ AREA_CLOCK_GATE_SLEW = 55
 AREA_CLOCK_FAR_PIN   = 30
 # The last stage reads the sequential libraries as sign-off does, and takes
 # surplus hold buffers off the blender inputs (flow/hold_trim.tcl).
-AREA_ECO_ARGS = ECO_LIBRARY_COPY=1 ECO_HOLD_TRIM_PORTS='bl_*'
+AREA_ECO_ARGS = ECO_LIBRARY_COPY=1 ECO_HOLD_TRIM_PORTS='bl_*' $(AREA_ECO_EXTRA)
 AREA_VARIANT      = area
 AREA_ECO_VARIANT  = area_eco
 AREA_RESULTS      = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(AREA_VARIANT)

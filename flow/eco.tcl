@@ -120,6 +120,10 @@ set_mode shift
 source $::env(FLOW_CONFIG_DIR)scan_clock_balance.tcl
 set_mode func
 
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  source $::env(FLOW_CONFIG_DIR)clock_slew.tcl
+}
+
 # REPAIR
 # Hold is repaired to 12 ps unless the variant asks for more. Sign-off times
 # each corner alone, and its port budgets then count from the register

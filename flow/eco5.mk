@@ -46,20 +46,29 @@ eco5-function: $(ECO5_DESIGN)
 ECO5_VARIANT     = eco5
 ECO5_ECO_VARIANT = eco5_eco
 ECO5_AREA_ARGS   = AREA_VARIANT=$(ECO5_VARIANT) AREA_ECO_VARIANT=$(ECO5_ECO_VARIANT) \
-  LOWPOWER_NETLIST=$(ECO5_NETLIST) AREA_FLOW_SDC=$(ECO5_SDC) AREA_SHIFT_SDC=$(ECO5_SHIFT_SDC)
+  LOWPOWER_NETLIST=$(ECO5_NETLIST) AREA_FLOW_SDC=$(ECO5_SDC) AREA_SHIFT_SDC=$(ECO5_SHIFT_SDC) \
+  AREA_ECO_EXTRA=ECO_CLOCK_SLEW_PS=$(ECO5_CLOCK_SLEW)
+# The last stage gives a tree buffer the next drive where a clock pin of its
+# net reads over 55 ps at SS on the routed parasitics (flow/clock_slew.tcl),
+# the bound that the far clock pins of release 2.2 also keep.
+ECO5_CLOCK_SLEW  = 55
 ECO5_RESULTS     = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(ECO5_VARIANT)
 ECO5_REPORTS     = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/$(ECO5_VARIANT)
 ECO5_LOGS        = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/$(ECO5_VARIANT)
 ECO5_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(ECO5_ECO_VARIANT)
 ECO5_ECO_LOGS    = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/$(ECO5_ECO_VARIANT)
 
-.PHONY: eco5-layout eco5-place eco5-grt eco5-place-report eco5-final-report
+.PHONY: eco5-layout eco5-place eco5-last-stage eco5-grt eco5-place-report eco5-final-report
 eco5-layout: eco5-synth
 	$(MAKE) --no-print-directory area-layout $(ECO5_AREA_ARGS)
 
 # Placement and global route alone, where the layout is judged first.
 eco5-place: eco5-synth
 	$(MAKE) --no-print-directory area-place $(ECO5_AREA_ARGS)
+
+# The last stage alone, on the kept layout.
+eco5-last-stage:
+	$(MAKE) --no-print-directory area-last-stage $(ECO5_AREA_ARGS)
 
 eco5-grt: eco5-synth
 	$(MAKE) --no-print-directory area-grt $(ECO5_AREA_ARGS)
