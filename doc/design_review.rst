@@ -1236,9 +1236,9 @@ the review.
      - medium
      - Holding ``bl_ready`` for them would hold a live panel, or need the
        ready selection to look at a set before it reaches ``clk_core``,
-       which a metal-only change cannot carry. Done: the specification
-       names the two beats and drops them as with the panel live, and the
-       integration notes list them as open.
+       which a metal-only change cannot carry. Release 2.4 named the two
+       beats as dropped; release 2.5 repairs the fault (Release 2.5
+       review).
      - specification, Ready and Drop; integration notes, Known weaknesses
    * - N2
      - The plan cited ``queue_skid``'s short-frame sweep at thresholds of
@@ -1353,3 +1353,104 @@ Cases that passed:
   ``rst_cfg_n`` close to the core's release is two cycles, as specified.
 - Each gate of the map gives the plan's term, and the closing term expands
   to exactly ``k + a + b + 2 (bl_ready | wb_room) >= 4``.
+
+Release 2.5 review
+------------------
+
+The release 2.5 change plan (*Dipladenia-WB release 2.5 change plan*), the
+patched RTL of ``frame_admission``, ``write_buffer``, ``flop_fifo``,
+``pixel_input``, ``occupancy_counter``, ``word_writer``,
+``drain_scheduler`` and ``open_frames``, and the specification (Frames and
+lines, Ready, Drop, Resets) were read against the rule that no first beat
+with the panel off and writeback on is refused or dropped for the queue or
+the buffer. The review ran its own port-level bench on releases 2.4 and
+2.5 (a frame taking the fifth entry, a doomed first beat, a first beat
+with no free word, the same cut at once and with an AXI-side reset, and two
+sets taken in consecutive cycles after ``rst_cfg_n`` left one pending), and
+``flop_fifo`` at depth 5 against a reference model for 200,000 random
+cycles. The project's bench, synthesis, layout and sign-off were not rerun
+for the review, nor long random runs, 16 bpp, tile order or core resets on
+the new paths, which were only read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - In the first version of the change, a first beat with the panel off
+       and no free word became a restart, and a live first beat in the next
+       cycle (two sets taken in consecutive cycles, after ``rst_cfg_n``
+       left a set pending) was taken behind it. Its beats are never held,
+       so its words overflowed the word and token queues behind the waiting
+       restart, and the free count ended above 2,048.
+     - high
+     - Done: a first beat with the panel off that is followed at once by a
+       first beat, and would take the fifth entry or start a restart that
+       waits for the buffer to drain, is refused (``doomed``). The next
+       beat cuts its frame anyway, so it raises FRAME_DROPPED once and
+       writes nothing, as before. Refusing the live frame instead is not
+       enough, since a refused frame's words still pass the writer's
+       queue.
+     - the review's ``doubleset`` and ``noword_doomed`` runs
+   * - P2
+     - The same overflow with a layout change: a panel-off first beat of a
+       new layout, taken while the room flag was open, starts a restart
+       that waits for earlier frames, and a live first beat two beats later
+       (again two sets in three cycles after ``rst_cfg_n``) streams its
+       words behind it. The review saw queue overflows, bursts to an
+       address that no set programs and a free count of 2,336. Releases
+       1.0 to 2.4 do the same.
+     - high
+     - None in release 2.5. It needs the words of a live frame to pass a
+       restart that waits, which changes the writer and is beyond this
+       repair. Listed under the integration notes' Known weaknesses.
+     - the review's ``cslot`` run fails on 2.4 and 2.5
+   * - P3
+     - The plan said that the flag holds the blender until one frame is
+       left. With nothing else holding it, it opens one cycle in three from
+       three frames, as specified in Ready.
+     - low
+     - Done: the plan is corrected. The bound that matters, at most four
+       frames at the next change of ready selection, holds.
+     - plan
+   * - P4
+     - ``open_frames`` can reach seven, the top of its 3-bit count: five
+       queued, the one being drained and one whose last descriptor waits.
+     - low
+     - Done: an assertion (``open_count_overflow``) watches the count in
+       simulation. No run reached seven.
+     - assertion
+   * - P5
+     - ``input_start`` now steers the refusal, and through it the queue's
+       clock gate enables, the tag, the tokens and the free count. The
+       input register is clocked early, so these are hold-critical ends.
+     - note
+     - The new layout's hold repair covers them, and sign-off times them
+       (Release 2.5 run record).
+     - sign-off ``slack``
+   * - P6
+     - In tile order a live frame that runs out of words is cut, so the
+       next panel-off frame is dropped by ``cut_pending``, as specified; the
+       no-free-word restart never applies there.
+     - note
+     - None needed.
+     - specification, Drop
+
+Cases that passed:
+
+- A sixth entry is never asked for, and slipped entries cannot pile up:
+  after the fifth is taken, the flag stays closed while four or more frames
+  are queued, and a tile cut or an AXI-side clear that opens the flag
+  refuses every first beat until the queue is empty.
+- At the change the room flag already counts both beats once ``bl_ready``
+  has risen for them, so the queue holds at most four frames before them.
+- The restart for no free word loads the count correctly, a partial word at
+  the load cycle included, and always reaches the head of the queue; a
+  clear during it was simulated.
+- For frames with the panel live, refusal, restart and rebase are the same
+  functions as in release 2.4.

@@ -783,18 +783,26 @@ Known weaknesses
   SOF included, at the panel (*Dipladenia-WB interface*, Resets). Release
   2.3 holds such a frame until the clear ends. In every release a frame in
   progress when ``rst_pix_n`` is asserted is cut.
-- In releases 1.0 to 2.3, with the panel off, a frame whose first beat the
-  blender sends in the 3 cycles before ``bl_ready`` falls is refused and
-  lost whole, with no flag of its own, when a frame cut after 1 to 3 beats
-  has just taken the frame queue's last entry (*Dipladenia-WB interface*,
-  Ready). Release 2.4 keeps an entry for every such beat while
-  ``bl_ready`` follows the write buffer. Two first beats at a change from
-  a frame with the panel on or writeback off to one with writeback on and
-  the panel off still come before it does, and can be dropped as with the
-  panel live in every release. Holding ``bl_ready`` for them would hold a
-  live panel, or need the ready selection to look at a set that has not
-  yet reached ``clk_core``, so a later release with new base layers may
-  take it up.
+- In releases 1.0 to 2.4, with the panel off and writeback on, a frame is
+  lost whole, with FRAME_DROPPED and no burst, when its first beat takes
+  that set right after a frame with the panel on or writeback off and finds
+  the frame queue full (four frames) or no free word in the write buffer.
+  That beat, and a first beat whose handshake falls in the next cycle, come
+  while ``bl_ready`` still follows the previous frame's source. Releases
+  1.0 to 2.3 can also lose a frame whose first beat the blender sends in
+  the 3 cycles before ``bl_ready`` falls, when a frame cut after 1 to 3
+  beats has just taken the queue's last entry (*Dipladenia-WB interface*,
+  Ready). Release 2.4 mends the second case and release 2.5 the first.
+- In every release, a frame with the panel live whose first beat comes two
+  beats after a first beat with the panel off that starts a new layout,
+  while earlier frames still wait for the AXI side, overflows the write
+  buffer's word and token queues: its beats are never held, and its words
+  cannot pass the restart of the new layout, which waits for the buffer to
+  drain. Bursts then go to wrong addresses and the free count is lost until
+  a reset. The two frames must take two sets within three cycles, which
+  only a ``rst_cfg_n`` that leaves a set pending while the next one is
+  written allows (*Dipladenia-WB design review*, Release 2.5 review, P2).
+  Software should not assert ``rst_cfg_n`` while frames flow.
 - In releases 1.0 to 2.3, a set that a frame took up to about 10
   ``clk_core`` cycles before a lone ``rst_core_n``, depending on the phase
   of ``clk_cfg``, is taken again by the next frame while UPDATE_PENDING

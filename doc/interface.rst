@@ -207,34 +207,41 @@ beats that follow the crossing beat, and let at least one burst (linear) or
 one tile (tile order) complete before the count can fall below the
 threshold.
 
-The write buffer keeps the settings of up to four frames that have data in
+The write buffer keeps the settings of up to five frames that have data in
 it (the frame queue). A frame whose width, order or bits per pixel differ
 from those of the last frame that the write buffer took (frames with
 writeback off and frames dropped at their first beat are not taken) must
 wait until the buffer is empty, since the free count restarts only then.
 With the panel off, such a frame's first beat is accepted, and ``bl_ready``
-falls within 4 cycles of it and stays low until the buffer is empty.
+falls within 4 cycles of it and stays low until the buffer is empty. A
+first beat with the panel off that finds no free word is taken in the same
+way, and its frame waits for the empty buffer.
 
 A frame leaves the queue when the write buffer starts to drain it. With
 the panel off and writeback on, ``bl_ready`` falls at most 3 cycles after
 the handshake of a first beat that brings the queue to two frames. While the
 queue holds two or three frames, ``bl_ready`` is then high at most one cycle
 in three, and one cycle in three when nothing else holds it. While the
-queue holds four it is low, unless first beats are being dropped for a
-tile-order cut or a clear that the AXI side asked for (Drop). So a first
-beat whose handshake falls while ``bl_ready`` follows the write buffer
-always finds an entry, and no frame is lost.
+queue holds four or more it is low, unless first beats are being dropped
+for a tile-order cut or a clear that the AXI side asked for (Drop). So a
+first beat whose handshake falls while ``bl_ready`` follows the write buffer
+always finds an entry.
 
-Two first beats come while ``bl_ready`` still follows the panel FIFO, or is
-high for a frame with writeback off: one that takes a set with writeback on
-and the panel off after a frame with the panel on or writeback off, and
-one whose handshake falls in the next cycle. Such a beat can find the queue
-full or no free word, and is then dropped as with the panel live (Drop).
+Two first beats can come while ``bl_ready`` still follows the panel FIFO,
+or is high for a frame with writeback off: one that takes a set with
+writeback on and the panel off after a frame with the panel on or writeback
+off, and one whose handshake falls in the next cycle. A frame with the panel
+live finds the queue full at four frames, so the fifth entry is kept for
+them. When both are first beats, the second cuts the frame of the first,
+which is dropped for that geometry error and, with four frames queued,
+takes no entry. With the panel off, no frame is lost for the queue or the
+buffer.
 
-In releases 1.0 to 2.3, ``bl_ready`` was held only while the queue was
-full, and a first beat whose handshake fell in the 3 cycles before it fell,
-after a frame cut short had taken the last entry, was refused and its frame
-dropped.
+In releases 1.0 to 2.4, the frame queue has four entries, and a first beat
+with the panel off that finds it full or no free word is refused and its
+frame dropped. In releases 1.0 to 2.3 that can also happen to a first beat
+whose handshake falls in the 3 cycles before ``bl_ready`` falls, after a
+frame cut short has taken the last entry.
 
 Drop
 ~~~~
@@ -249,13 +256,11 @@ that finds no room in the write buffer stops the writeback of its frame:
 - writeback starts again at the next frame's first beat.
 
 The same happens to a frame cut by a geometry error, to a frame whose first
-beat finds the frame queue full or the buffer holding a frame of another
-layout while the panel is live, to a frame whose first beat is one of the
-two that come before ``bl_ready`` follows the write buffer (Ready) and finds
-the queue full or no free word, to a tile-order frame whose format has 16
-bits per pixel or whose height is not a multiple of 4 (dropped at its first
-beat, nothing written), and to a frame cut by a reset (see Resets, Frames
-cut by a core reset).
+beat finds the frame queue full, no free word or the buffer holding a frame
+of another layout while the panel is live, to a tile-order frame whose
+format has 16 bits per pixel or whose height is not a multiple of 4
+(dropped at its first beat, nothing written), and to a frame cut by a reset
+(see Resets, Frames cut by a core reset).
 
 In tile order a drop leaves a band incomplete. The block writes the tiles of
 that band that are complete, discards the rest, and restarts its tile layout
@@ -502,8 +507,10 @@ acknowledged as usual.
        function with register clock gating, reads 0x5742_0201, and so
        does release 2.2, release 2.1 laid out at a smaller outline.
        Release 2.3, release 2.2 with the panel clear hold made from its
-       spare cells, reads 0x5742_0203, and release 2.4, release 2.3 with
-       the frame queue and settings status repairs, reads 0x5742_0204.
+       spare cells, reads 0x5742_0203, release 2.4, release 2.3 with
+       the frame queue and settings status repairs, reads 0x5742_0204,
+       and release 2.5, release 2.4 with the frame start repair at a
+       change of ready selection, reads 0x5742_0205.
      - 
      - RO
      -

@@ -14,10 +14,12 @@ Target                        Result
                               ``ci-function``, ``eco1-function``, ``spare-function``,
                               ``eco2-function``, ``grade-function``, ``lowpower-function``,
                               ``area-function``, ``eco3-function``, ``eco4-function``,
+                              ``eco5-function``,
                               ``test-ready-bound``, ``test-ready-bound-lowpower``,
                               ``test-lockstep``, ``test-lockstep-cases``, ``test-lockstep-eco3``,
                               ``test-lockstep-eco3-cases``, ``test-panel-clear``,
                               ``test-panel-clear-loss``, ``test-eco4``, ``test-eco4-loss``,
+                              ``test-eco5``, ``test-eco5-loss``,
                               ``test-gated-storage``, ``test-power-table``,
                               the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
@@ -442,4 +444,46 @@ Target                            Result
                                   views, release 2.2's and 2.3's layouts, ``eco4-synth`` and
                                   ``eco4-layout``, then every part from ``eco4-signoff-check``
                                   on, each whatever the others give
+================================  ================================================================
+
+Release 2.5
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``eco5-sources``                  release 2.5's patched copy in ``build/eco5/src`` and its
+                                  ``build/eco5/design.json``
+``eco5-synth``                    its synthesis with unit names at 833 ps, the netlist of the
+                                  layout and of sign-off's equivalence
+``eco5-function``                 the function checks of ``signoff/dipladenia_wb_eco5.toml``,
+                                  which CI runs
+``eco5-layout``                   release 2.2's layout recipe on that netlist (variants ``eco5``
+                                  and ``eco5_eco``), the last stage with the clock slew step
+``eco5-place``, ``eco5-grt``      the layout through placement, or through global routing
+``eco5-last-stage``               the last stage alone, on the kept layout
+``eco5-place-report``,            timing by clock, area and congestion of the placed and final
+``eco5-final-report``             layout
+``eco5-signoff-check``            the whole sign-off run of ``signoff/dipladenia_wb_eco5.toml``
+``eco5-own-checks``               ``eco5-own-block``, ``eco5-spare-check`` and
+                                  ``eco5-check-floorplan``
+``eco5-own-block``                the block's own checks on release 2.5's layout, and
+                                  ``doc/clock_plan_table_eco5.rst``
+``eco5-spare-check``              the spare check of release 2.5's spare groups
+``eco5-check-floorplan``          the floorplan check of release 2.5's placed DEF
+``eco5-integration-tables``       ``doc/integration_tables_eco5.rst``
+``eco5-handoff``                  release 2.5's hand-off views in ``build/handoff_eco5``
+``eco5-handoff-check``            their read-back
+``eco5-lef-check``                release 2.5's LEF against release 1.0's pins by edge and order
+``eco5-ready-bound-netlist``      the ready bound's test on release 2.5's final netlist
+``eco5-image``                    ``doc/layout_eco5.png``
+``power-table-eco5``              ``doc/power_table_eco5.rst`` from release 2.5's sign-off run
+``test-eco5``                     the ready change test on release 2.5's RTL
+``test-eco5-loss``                the same test on release 2.4's RTL, where it must see the fault
+``test-eco5-mutants``             the test on mutants of release 2.5's new logic
+``eco5``                          release 2.5 from a clean checkout: the release 1.0 database and
+                                  views, release 2.2's, 2.3's and 2.4's layouts (release 2.4's
+                                  final DEF is the frozen start), ``eco5-layout``, then every
+                                  part from ``eco5-signoff-check`` on, each whatever the others
+                                  give
 ================================  ================================================================
