@@ -369,8 +369,9 @@ and registered, and ``bl_ready`` follows it one cycle later:
 ``bl_ready`` therefore falls 3 cycles after the crossing beat, one inside
 the bound of 4. The update and the sign test form a one-cycle loop. The
 room flag is also held low while a layout restart waits for the buffer to
-empty and while the frame queue is full. Between frames it asks only for 4
-free words.
+empty and while the frame queue has no entry for the first beats that can
+still arrive (*Dipladenia-WB release 2.4 change plan*). Between frames it
+asks only for 4 free words.
 
 The effective threshold is clamped at each frame's first beat
 (*Dipladenia-WB interface*, Ready). The bounds follow from the loop:
@@ -399,13 +400,17 @@ the complete tiles of the band are drained, the partial band is discarded,
 and the tile layout restarts from an empty buffer. A frame that starts
 before that is dropped.
 
-*Frame queue.* A queue of four entries holds the drain settings of each
-frame in the buffer (base, pitch, width, order, bits per pixel, AXI
-attributes, frame tag and layout epoch). An entry is written at the frame's
-first beat and read when the drain starts on that frame, so each frame's
-bursts use its own base even when several short frames wait behind a
-stalled AXI side. The epoch holds the drain at a frame of a new layout
-until the writer has restarted on the empty buffer.
+*Frame queue.* A queue of five entries (four in releases 1.0 to 2.4)
+holds the drain settings of each frame in the buffer (base, pitch, width,
+order, bits per pixel, AXI attributes, frame tag and layout epoch). An
+entry is written at the frame's first beat and read when the drain starts
+on that frame, so each frame's bursts use its own base even when several
+short frames wait behind a stalled AXI side. A frame with the panel live
+finds the queue full at four, and the fifth entry is kept for a frame with
+the panel off whose first beat comes before ``bl_ready`` follows the write
+buffer (*Dipladenia-WB release 2.5 change plan*). The epoch holds the drain
+at a frame of a new layout until the writer has restarted on the empty
+buffer.
 
 Drain and AXI side
 ~~~~~~~~~~~~~~~~~~
