@@ -125,12 +125,25 @@ to release 2.4's layout.
 Tests
 -----
 
-- ``ready_change`` (``make test-eco5``) sends frames of a set with the panel
-  live (or writeback off) until the frame queue is full, or the write buffer
-  has no free word, with the AXI side held, and then a frame with the panel
-  off whose first beat comes before ``bl_ready`` follows the write buffer,
-  and two first beats in a row at that change. Every frame with the panel off
-  must be written in full and counted in FRAME_DONE.
+- ``ready_change`` (``make test-eco5``) fills the frame queue with 12 to 16
+  live frames of one burst, or leaves no free word with a live frame of
+  1,920 x 6, with the AXI side held, or sends a frame with writeback off in
+  between, and then a frame with the panel off whose first beat comes
+  before ``bl_ready`` follows the write buffer, alone or followed at once by
+  a second first beat, at 32 and 16 bpp, with 0 to 7 idle cycles before it
+  and with the panel sink held. Every burst and its data, FRAME_DONE for
+  each frame, FRAME_DROPPED and GEOMETRY_ERROR are checked at the ports,
+  and the live frames beyond the queue must still be dropped.
+- ``ready_sets`` takes a different set with each of the two first beats,
+  after ``rst_cfg_n`` left the panel-off set pending, with the live set's
+  copy timed to the change's first beat, so that the fifth entry, the
+  layout restart and the no-free-word parts of ``doomed`` all act.
 - On release 2.4's RTL with release 2.5's bench and model
-  (``make test-eco5-loss``) the test must see the frame lost.
-- Mutants of the new lines (``make test-eco5-mutants``).
+  (``make test-eco5-loss``), ``ready_change`` reports FRAME LOST with every
+  seed. ``ready_sets`` stops there on a word queue assertion before its
+  verdict, so the loss run leaves it out.
+- ``make test-eco5-mutants`` runs both on 29 mutants of the new lines. 26
+  are killed, by the bench's checks or by the RTL's queue assertions. Two
+  are listed as equivalent (``no_word`` without ``!restart_pending``, and
+  ``rebase`` on ``!layout_change``), and one, the open-frame assertion's
+  bound at six, survives because no case leaves seven frames open.

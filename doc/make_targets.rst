@@ -478,9 +478,12 @@ Target                            Result
 ``eco5-ready-bound-netlist``      the ready bound's test on release 2.5's final netlist
 ``eco5-image``                    ``doc/layout_eco5.png``
 ``power-table-eco5``              ``doc/power_table_eco5.rst`` from release 2.5's sign-off run
-``test-eco5``                     the ready change test on release 2.5's RTL
-``test-eco5-loss``                the same test on release 2.4's RTL, where it must see the fault
-``test-eco5-mutants``             the test on mutants of release 2.5's new logic
+``test-eco5``                     the ready change and ready sets tests on release 2.5's RTL,
+                                  three seeds
+``test-eco5-loss``                the ready change test on release 2.4's RTL, where it must see
+                                  the fault
+``test-eco5-mutants``             both tests on 29 mutants of release 2.5's new logic, with three
+                                  listed misses
 ``eco5``                          release 2.5 from a clean checkout: the release 1.0 database and
                                   views, release 2.2's, 2.3's and 2.4's layouts (release 2.4's
                                   final DEF is the frozen start), ``eco5-layout``, then every

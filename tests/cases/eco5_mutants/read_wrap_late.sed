@@ -1,0 +1,3 @@
+# Damages: flop_fifo.sv
+# read index wraps one entry late
+s/^\(    assign read_next = (read_index == INDEX_BITS'(DEPTH\) - 1)/\1)/

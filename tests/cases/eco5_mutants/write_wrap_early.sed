@@ -1,0 +1,3 @@
+# Damages: flop_fifo.sv
+# write index wraps one entry early
+s/^\(    assign write_next = (write_index == INDEX_BITS'(DEPTH - \)1)/\12)/
