@@ -97,6 +97,20 @@ dipladenia_wb_eco4,setup_slack_ns,0.019158
 dipladenia_wb_eco4,synth_cells,28015
 dipladenia_wb_eco4,timed_endpoints,33658
 dipladenia_wb_eco4,wire_length_um,324863
+dipladenia_wb_eco5,bench_pixels_per_cycle,1.9974
+dipladenia_wb_eco5,cell_area_um2,5579.11
+dipladenia_wb_eco5,core_area_um2,30793
+dipladenia_wb_eco5,die_area_um2,32360.6
+dipladenia_wb_eco5,excepted_endpoints,720
+dipladenia_wb_eco5,exceptions,14
+dipladenia_wb_eco5,hold_slack_ns,0.006263
+dipladenia_wb_eco5,max_delays_ns,0.833
+dipladenia_wb_eco5,period_ns,0.833
+dipladenia_wb_eco5,power_mw,66.9781
+dipladenia_wb_eco5,setup_slack_ns,0.038867
+dipladenia_wb_eco5,synth_cells,27488
+dipladenia_wb_eco5,timed_endpoints,33962
+dipladenia_wb_eco5,wire_length_um,323853
 dipladenia_wb_lowpower,bench_pixels_per_cycle,1.9974
 dipladenia_wb_lowpower,cell_area_um2,5585.5
 dipladenia_wb_lowpower,core_area_um2,31728.4
