@@ -7,7 +7,7 @@ them to memory over an AXI4 write master on ``clk_fab``, and passes the same
 beats to the panel interface on ``clk_pix``. Software sets it up through a
 four-phase register port on ``clk_cfg``. It is one flat ASAP7 block with
 13 SRAM macros inside, 223.56 x 149.04 um in releases 1.0 to 2.1 and
-220.32 x 146.88 um in releases 2.2 to 2.4, and it signs off at SS
+220.32 x 146.88 um in releases 2.2 to 2.5, and it signs off at SS
 (0.63 V, 100 C) with hold also at FF.
 
 What is seen at the ports and in the registers is specified in
@@ -43,13 +43,18 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 2.4 is the current release, a metal-only revision of release 2.3
-that goes into release 2.2's slot. It is handed over from its own layout:
-``make eco4-handoff`` writes the views into ``build/handoff_eco4``, ``make
-eco4-handoff-check`` reads them back, and ``make eco4-lef-check`` holds the
-LEF's pins to release 1.0's names, directions, layers, edges and order.
-Its outline, pins, cells, places and base layers are release 2.2's, and
-the changes are below (Release 2.4 changes).
+Release 2.5 is the current release, a new layout of release 2.4's
+function with one repair, that goes into release 2.2's slot with the same
+outline and pins. It is handed over from its own layout: ``make
+eco5-handoff`` writes the views into ``build/handoff_eco5``, ``make
+eco5-handoff-check`` reads them back, and ``make eco5-lef-check`` holds the
+LEF's pins to release 1.0's names, directions, layers, edges and order. The
+changes are below (Release 2.5 changes).
+
+Release 2.4, a metal-only revision of release 2.3, is handed over from its
+own layout in the same way (``make eco4-handoff``, ``make
+eco4-handoff-check``, ``make eco4-lef-check``). Its outline, pins, cells,
+places and base layers are release 2.2's (Release 2.4 changes).
 
 Release 2.3 is handed over from its own layout in the same way (``make
 eco3-handoff``, ``make eco3-handoff-check``, ``make eco3-lef-check``).
@@ -514,6 +519,35 @@ its final layout, follow.
 
 .. include:: integration_tables_grade.rst
    :start-after: .. integration-tables: supply pins
+   :end-before: .. integration-tables: end
+
+Release 2.5 changes
+-------------------
+
+Release 2.5 is release 2.4's function with the frame start repair
+(*Dipladenia-WB release 2.5 change plan*), laid out anew. The ID reads
+0x5742_0205. For the chip:
+
+- With writeback on and the panel off, a frame whose first beat comes
+  right after a frame with the panel on or writeback off is no longer lost
+  for a full frame queue or a write buffer without a free word. The frame
+  queue keeps a fifth entry for it, and a frame that finds no free word
+  waits, with ``bl_ready`` low, until the buffer is empty, as a frame of a
+  new layout does. Drops of frames with the panel live are unchanged.
+- The outline, pins and pin order are release 2.4's, and so are the
+  floorplan, power grid, clock plan and spare groups. Cells, placement,
+  clock trees and routing are new, so every view, the netlist, the SPEF,
+  the chains' order and the test patterns must be taken anew. The chains
+  hold 7,484 flops, 76 more than release 2.4's, all on ``clk_core``.
+- The worst hold slack at FF is +6.3 ps in scan shift and +9.0 ps in
+  ``func``, against +10.0 ps in release 2.4 (*Dipladenia-WB*, Targets and
+  results).
+
+Release 2.5's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_eco5.rst
+   :start-after: .. integration-tables: pin edges
    :end-before: .. integration-tables: end
 
 Release 2.4 changes
