@@ -1,5 +1,5 @@
 R30: release 2.5, the frame start repair on a new layout
-=======================================================
+========================================================
 
 Release 2.5 is release 2.4's function with the repair of frame starts with
 the panel off that come before ``bl_ready`` follows the write buffer, and
