@@ -970,5 +970,10 @@ area:
 # write buffer, laid out anew with release 2.2's recipe (flow/eco5.mk).
 -include flow/eco5.mk
 
+# RELEASE 2.6
+# The repair of a live frame start behind a layout restart that waits for the
+# buffer to drain, made from release 2.5's spare cells (flow/eco6.mk).
+-include flow/eco6.mk
+
 -include scripts/power_table.mk
 -include tests/lockstep/lockstep.mk
