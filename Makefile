@@ -307,8 +307,8 @@ CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
 ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function area-function eco3-function \
-  eco4-function eco5-function test-ready-bound test-ready-bound-lowpower test-lockstep test-lockstep-cases test-lockstep-eco3 \
-  test-lockstep-eco3-cases test-panel-clear test-panel-clear-loss test-eco4 test-eco4-loss test-eco5 test-eco5-loss \
+  eco4-function eco5-function eco6-function test-ready-bound test-ready-bound-lowpower test-lockstep test-lockstep-cases test-lockstep-eco3 \
+  test-lockstep-eco3-cases test-panel-clear test-panel-clear-loss test-eco4 test-eco4-loss test-eco5 test-eco5-loss test-eco6 test-eco6-loss \
   test-gated-storage test-power-table \
   test-eco-netlist test-spare-check test-spare-check-used test-eco-cones test-eco-cones-clone test-eco-cones-tie test-def-splice \
   test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan test-check-floorplan
@@ -972,7 +972,7 @@ area:
 
 # RELEASE 2.6
 # The repair of a live frame start behind a layout restart that waits for the
-# buffer to drain, made from release 2.5's spare cells (flow/eco6.mk).
+# buffer to drain, laid out anew with release 2.2's recipe (flow/eco6.mk).
 -include flow/eco6.mk
 
 -include scripts/power_table.mk

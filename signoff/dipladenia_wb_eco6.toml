@@ -2,13 +2,13 @@ include = "signoff/dipladenia_wb_eco6.limits.toml"
 design = "build/eco6/design.json"
 patience = 3
 
-# Release 2.6: release 2.5's layout with the repair of a live frame start
-# behind a layout restart that waits for the buffer to drain, made from its
-# spare cells (make eco6). The design is the copy with the eighth set of
-# patches that make eco6-sources writes, files.synth its synthesis with unit
-# names, and the layout the metal-only stage's variant.
+# Release 2.6: release 2.5's RTL with the repair of a live frame start behind
+# a layout restart that waits for the buffer to drain, laid out anew with
+# release 2.2's recipe (make eco6). The design is the copy with the eighth set
+# of patches that make eco6-sources writes, files.synth its synthesis with unit
+# names, and the layout the last stage's variant.
 [vars]
-layout = "build/flow/results/asap7/dipladenia_wb/eco6"
+layout = "build/flow/results/asap7/dipladenia_wb/eco6_eco"
 
 [files]
 synth = "build/eco6/synth/dipladenia_wb.v"
@@ -16,34 +16,11 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # FROZEN
-# Every cell of release 2.5 keeps its master and place, fill too, so only the
-# wiring masks that the change plan names may change.
+# Release 2.6 takes release 2.5's slot in the chip top.
 [frozen]
 start = "build/flow/results/asap7/dipladenia_wb/eco5_eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "Release 2.6 is a metal-only revision of release 2.5: no cell is added, removed, moved or resized, and the clock tree keeps its cells, places and sinks. Five nets that lose a pin carry wiring on M5 and M6, so the change plan routes the changed nets on M1 to M6, and M7 to M9 and the vias from M6 up keep release 2.5's shapes."
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The change plan's 49 nets: 18 new, 11 that gain a load and 20 that lose a pin.
-[[goal]]
-figure = "nets_rerouted"
-max = 49
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 2.6 replaces release 2.5 in its slot of the chip top, so its outline, ports and pin shapes and places stay as they are. The repair adds five flops to the converter's marker pipeline, which spare flops could give only off the scan chains and as new clock tree sinks, so cells, placement and routing are new."
 
 # MODES
 [[mode]]
@@ -73,7 +50,7 @@ model = ["models/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched after global placement, where the scan ports get AND gates with scan_mode and bl_ready a delayed copy for scan shift. The RTL ties scan_out low. Release 2.6 keeps release 2.5's eight chains of 7,484 flops (five of 5,166 on clk_core, 1,541 on clk_fab, 232 on clk_pix, 545 on clk_cfg). Spare flops are on no chain; the revision uses none."
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement, where the scan ports get AND gates with scan_mode and bl_ready a delayed copy for scan shift. The RTL ties scan_out low. Release 2.6 has eight chains of 7,489 flops (five of 5,171 on clk_core, 1,541 on clk_fab, 232 on clk_pix, 545 on clk_cfg), five more on clk_core than release 2.5 for the word size that the converter's markers carry. Spare flops are on no chain."
 
 # PIN TIMING
 [[timing.offset]]
