@@ -111,6 +111,20 @@ dipladenia_wb_eco5,setup_slack_ns,0.038867
 dipladenia_wb_eco5,synth_cells,27488
 dipladenia_wb_eco5,timed_endpoints,33962
 dipladenia_wb_eco5,wire_length_um,323853
+dipladenia_wb_eco6,bench_pixels_per_cycle,1.9974
+dipladenia_wb_eco6,cell_area_um2,5695.06
+dipladenia_wb_eco6,core_area_um2,30793
+dipladenia_wb_eco6,die_area_um2,32360.6
+dipladenia_wb_eco6,excepted_endpoints,720
+dipladenia_wb_eco6,exceptions,14
+dipladenia_wb_eco6,hold_slack_ns,0.006502
+dipladenia_wb_eco6,max_delays_ns,0.833
+dipladenia_wb_eco6,period_ns,0.833
+dipladenia_wb_eco6,power_mw,67.0988
+dipladenia_wb_eco6,setup_slack_ns,0.042968
+dipladenia_wb_eco6,synth_cells,27955
+dipladenia_wb_eco6,timed_endpoints,33982
+dipladenia_wb_eco6,wire_length_um,322032
 dipladenia_wb_lowpower,bench_pixels_per_cycle,1.9974
 dipladenia_wb_lowpower,cell_area_um2,5585.5
 dipladenia_wb_lowpower,core_area_um2,31728.4
