@@ -43,13 +43,18 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 2.5 is the current release, a new layout of release 2.4's
-function with one repair, that goes into release 2.2's slot with the same
+Release 2.6 is the current release, a new layout of release 2.5's
+function with one repair, that goes into release 2.5's slot with the same
 outline and pins. It is handed over from its own layout: ``make
-eco5-handoff`` writes the views into ``build/handoff_eco5``, ``make
-eco5-handoff-check`` reads them back, and ``make eco5-lef-check`` holds the
+eco6-handoff`` writes the views into ``build/handoff_eco6``, ``make
+eco6-handoff-check`` reads them back, and ``make eco6-lef-check`` holds the
 LEF's pins to release 1.0's names, directions, layers, edges and order. The
-changes are below (Release 2.5 changes).
+changes are below (Release 2.6 changes).
+
+Release 2.5, a new layout of release 2.4's function with one repair, is
+handed over from its own layout in the same way (``make eco5-handoff``,
+``make eco5-handoff-check``, ``make eco5-lef-check``). Its outline and pins
+are release 2.2's (Release 2.5 changes).
 
 Release 2.4, a metal-only revision of release 2.3, is handed over from its
 own layout in the same way (``make eco4-handoff``, ``make
@@ -521,6 +526,33 @@ its final layout, follow.
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: end
 
+Release 2.6 changes
+-------------------
+
+Release 2.6 is release 2.5 with the repair of a live frame that starts
+behind a layout restart waiting for the buffer to drain (*Dipladenia-WB
+release 2.6 change plan*), laid out anew. The ID reads 0x5742_0206. For the
+chip:
+
+- While a frame with the panel off waits for the empty buffer (a new layout
+  or no free word), a frame with the panel live is refused at its first
+  beat and raises FRAME_DROPPED, instead of overflowing the write buffer's
+  queues. Words of a refused or cut frame are no longer made at all.
+- Two frame starts that take different sets within four cycles no longer
+  stop the writeback for good or write stray words.
+- The outline, pins and pin order are release 2.5's, and so are the
+  floorplan, power grid, clock plan and spare groups. Cells, placement,
+  clock trees and routing are new, so every view, the netlist, the SPEF,
+  the chains' order and the test patterns must be taken anew. The chains
+  hold 7,489 flops, five more than release 2.5's, all on ``clk_core``.
+
+Release 2.6's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_eco6.rst
+   :start-after: .. integration-tables: pin edges
+   :end-before: .. integration-tables: end
+
 Release 2.5 changes
 -------------------
 
@@ -827,16 +859,34 @@ Known weaknesses
   the 3 cycles before ``bl_ready`` falls, when a frame cut after 1 to 3
   beats has just taken the queue's last entry (*Dipladenia-WB interface*,
   Ready). Release 2.4 mends the second case and release 2.5 the first.
-- In every release, a frame with the panel live whose first beat comes two
-  beats after a first beat with the panel off that starts a new layout,
-  while earlier frames still wait for the AXI side, overflows the write
-  buffer's word and token queues: its beats are never held, and its words
-  cannot pass the restart of the new layout, which waits for the buffer to
-  drain. Bursts then go to wrong addresses and the free count is lost until
-  a reset. The two frames must take two sets within three cycles, which
-  only a ``rst_cfg_n`` that leaves a set pending while the next one is
-  written allows (*Dipladenia-WB design review*, Release 2.5 review, P2).
-  Software should not assert ``rst_cfg_n`` while frames flow.
+- In releases 1.0 to 2.5, a frame with the panel live whose first beat
+  comes one to three beats after a first beat with the panel off that
+  starts a new layout, while earlier frames still wait for the AXI side,
+  overflows the write buffer's word and token queues: its beats are never
+  held, and its words, kept or discarded, cannot pass the restart of the
+  new layout, which waits for the buffer to drain. Bursts then go to
+  addresses of no frame, with AWLEN up to 15, and the free count is lost
+  until a reset. The two frames take two sets within three cycles, which a
+  ``rst_cfg_n`` that leaves a set pending while the next one is written
+  allows (*Dipladenia-WB design review*, Release 2.5 review, P2). Release
+  2.5 mends the case of the next beat; release 2.6 mends the rest.
+- In releases 1.0 to 2.5, two first beats that take sets of different
+  word size within four cycles (two sets within three cycles, after
+  ``rst_cfg_n``) make the packer pack the first frame in the second set's
+  size, so its words and the write buffer's tokens disagree and words go
+  to the wrong frames. Release 2.6 carries the word size with each beat.
+- In every release, a frame with the panel live that follows a frame with
+  the panel off and writeback on can wait one cycle at its second beat,
+  since ``bl_ready`` is chosen from the beat in the input register
+  (*Dipladenia-WB interface*, Ready). The release 2.6 bench's strict mode
+  (``make test-eco6-strict``) fails on it.
+- In release 2.6, only frames with the panel off can wait behind a layout
+  restart, each with at most two words before ``bl_ready`` falls, and each
+  after the first needs its own ``rst_cfg_n`` timed to a first beat, after
+  a live frame. Three of them within one restart, with the AXI side held,
+  can bring five words to the 4-word queue, and a fourth waiting restart
+  would not be told apart from none. No test reaches either
+  (*Dipladenia-WB release 2.6 change plan*, Limits).
 - In releases 1.0 to 2.3, a set that a frame took up to about 10
   ``clk_core`` cycles before a lone ``rst_core_n``, depending on the phase
   of ``clk_cfg``, is taken again by the next frame while UPDATE_PENDING

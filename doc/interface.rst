@@ -148,6 +148,13 @@ progress:
      - 0
      - always high; beats are accepted and discarded
 
+The selection is made from the beat in the input register, one cycle
+behind the port. So the beat whose handshake falls in the cycle after a
+first beat that takes another set is handed over under the previous frame's
+selection. A frame with the panel live that follows a frame with the panel
+off and writeback on can wait one cycle at its second beat while the write
+buffer's flag is low.
+
 Panel clear hold
 ~~~~~~~~~~~~~~~~
 
@@ -215,7 +222,9 @@ wait until the buffer is empty, since the free count restarts only then.
 With the panel off, such a frame's first beat is accepted, and ``bl_ready``
 falls within 4 cycles of it and stays low until the buffer is empty. A
 first beat with the panel off that finds no free word is taken in the same
-way, and its frame waits for the empty buffer.
+way, and its frame waits for the empty buffer. While such a frame waits, a
+first beat with the panel live is refused (Drop), because its beats cannot
+be held.
 
 A frame leaves the queue when the write buffer starts to drain it. With
 the panel off and writeback on, ``bl_ready`` falls at most 3 cycles after
@@ -256,8 +265,9 @@ that finds no room in the write buffer stops the writeback of its frame:
 - writeback starts again at the next frame's first beat.
 
 The same happens to a frame cut by a geometry error, to a frame whose first
-beat finds the frame queue full, no free word or the buffer holding a frame
-of another layout while the panel is live, to a tile-order frame whose
+beat finds the frame queue full, no free word, the buffer holding a frame
+of another layout or a frame that waits for the empty buffer (Ready) while
+the panel is live, to a tile-order frame whose
 format has 16 bits per pixel or whose height is not a multiple of 4
 (dropped at its first beat, nothing written), and to a frame cut by a reset
 (see Resets, Frames cut by a core reset).
@@ -509,8 +519,10 @@ acknowledged as usual.
        Release 2.3, release 2.2 with the panel clear hold made from its
        spare cells, reads 0x5742_0203, release 2.4, release 2.3 with
        the frame queue and settings status repairs, reads 0x5742_0204,
-       and release 2.5, release 2.4 with the frame start repair at a
-       change of ready selection, reads 0x5742_0205.
+       release 2.5, release 2.4 with the frame start repair at a change
+       of ready selection, reads 0x5742_0205, and release 2.6, release
+       2.5 with the repair of a live frame behind a waiting layout
+       restart made from its spare cells, reads 0x5742_0206.
      - 
      - RO
      -

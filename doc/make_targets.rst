@@ -14,12 +14,13 @@ Target                        Result
                               ``ci-function``, ``eco1-function``, ``spare-function``,
                               ``eco2-function``, ``grade-function``, ``lowpower-function``,
                               ``area-function``, ``eco3-function``, ``eco4-function``,
-                              ``eco5-function``,
+                              ``eco5-function``, ``eco6-function``,
                               ``test-ready-bound``, ``test-ready-bound-lowpower``,
                               ``test-lockstep``, ``test-lockstep-cases``, ``test-lockstep-eco3``,
                               ``test-lockstep-eco3-cases``, ``test-panel-clear``,
                               ``test-panel-clear-loss``, ``test-eco4``, ``test-eco4-loss``,
-                              ``test-eco5``, ``test-eco5-loss``,
+                              ``test-eco5``, ``test-eco5-loss``, ``test-eco6``,
+                              ``test-eco6-loss``,
                               ``test-gated-storage``, ``test-power-table``,
                               the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
@@ -444,6 +445,52 @@ Target                            Result
                                   views, release 2.2's and 2.3's layouts, ``eco4-synth`` and
                                   ``eco4-layout``, then every part from ``eco4-signoff-check``
                                   on, each whatever the others give
+================================  ================================================================
+
+Release 2.6
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``eco6-sources``                  release 2.6's patched copy in ``build/eco6/src`` and its
+                                  ``build/eco6/design.json``
+``eco6-synth``                    its synthesis with unit names at 833 ps, the netlist of the
+                                  layout and of sign-off's equivalence
+``eco6-function``                 the function checks of ``signoff/dipladenia_wb_eco6.toml``,
+                                  which CI runs
+``eco6-layout``                   release 2.2's layout recipe on that netlist (variants ``eco6``
+                                  and ``eco6_eco``), the last stage with the clock slew step
+``eco6-place``, ``eco6-grt``      the layout through placement, or through global routing
+``eco6-last-stage``               the last stage alone, on the kept layout
+``eco6-place-report``,            timing by clock, area and congestion of the placed and final
+``eco6-final-report``             layout
+``eco6-signoff-check``            the whole sign-off run of ``signoff/dipladenia_wb_eco6.toml``
+``eco6-own-checks``               ``eco6-own-block``, ``eco6-spare-check`` and
+                                  ``eco6-check-floorplan``
+``eco6-own-block``                the block's own checks on release 2.6's layout, and
+                                  ``doc/clock_plan_table_eco6.rst``
+``eco6-spare-check``              the spare check of release 2.6's spare groups
+``eco6-check-floorplan``          the floorplan check of release 2.6's placed DEF
+``eco6-integration-tables``       ``doc/integration_tables_eco6.rst``
+``eco6-handoff``                  release 2.6's hand-off views in ``build/handoff_eco6``
+``eco6-handoff-check``            their read-back
+``eco6-lef-check``                release 2.6's LEF against release 1.0's pins by edge and order
+``eco6-ready-bound-netlist``      the ready bound's test on release 2.6's final netlist
+``eco6-image``                    ``doc/layout_eco6.png``
+``power-table-eco6``              ``doc/power_table_eco6.rst`` from release 2.6's sign-off run
+``test-eco6``                     the live restart test, with the ready change and ready sets
+                                  tests, on release 2.6's RTL, three seeds
+``test-eco6-strict``              the live restart test with no wait allowed at all, a listed
+                                  miss outside CI
+``test-eco6-loss``                the live restart test on release 2.5's RTL, where it must see
+                                  the fault
+``test-eco6-mutants``             the live restart test on mutants of release 2.6's new lines
+``eco6``                          release 2.6 from a clean checkout: the release 1.0 database and
+                                  views, release 2.2's to 2.5's layouts (release 2.5's final DEF
+                                  is the frozen start), ``eco6-layout``, then every
+                                  part from ``eco6-signoff-check`` on, each whatever the others
+                                  give
 ================================  ================================================================
 
 Release 2.5

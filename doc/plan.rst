@@ -284,7 +284,11 @@ The write buffer is built from three parts joined by queues:
 - ``frame_admission`` sees each beat as it leaves the pixel input. It
   reserves words, decides drops and layout restarts, and pushes one token
   for each word that the packer will deliver and one for each drop,
-  restart or flush between them (token queue, 16 entries).
+  restart or flush between them (token queue, 16 entries). It also marks
+  the beats it keeps, and the converter carries the mark with each beat's
+  word size, so the packer makes no word of a refused or cut frame and
+  packs every kept word in its own frame's size (*Dipladenia-WB release
+  2.6 change plan*).
 - ``word_writer`` takes the packed words (word queue, 4 entries) in token
   order, writes them into the banks, commits whole segments and records
   where each frame ends (frame end queue, 8 entries).
@@ -371,7 +375,8 @@ the bound of 4. The update and the sign test form a one-cycle loop. The
 room flag is also held low while a layout restart waits for the buffer to
 empty and while the frame queue has no entry for the first beats that can
 still arrive (*Dipladenia-WB release 2.4 change plan*). Between frames it
-asks only for 4 free words.
+asks only for 4 free words. A frame with the panel live is refused while a
+restart waits, because its beats cannot be held behind it.
 
 The effective threshold is clamped at each frame's first beat
 (*Dipladenia-WB interface*, Ready). The bounds follow from the loop:
