@@ -56,6 +56,9 @@ R29        metal-only    +11.1   0     +10.7  none      0    5,588    35,233  ``
 R30 v1     last stage    +22.8   0     +9.7   14        0    \-       \-      ``r30_eco5.rst``
 R30 v2     last stage    +29.5   0     +10.4  28        0    \-       \-      ``r30_eco5.rst``
 R30        release       +36.9   0     +9.5   17        0    5,579    34,957  ``r30_eco5.rst``
+R31 v1     last stage    +26.6   0     \-     \-        0    \-       \-      ``r31_eco6.rst``
+R31 v2     metal-only    +36.8   0     +19.8  none      0    5,579    34,957  ``r31_eco6.rst``
+R31        release       +40.6   0     +8.2   6         0    5,695    36,374  ``r31_eco6.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -146,11 +149,19 @@ Its WNS and hold are the last stage's own timing over both modes. v1 and
 v2 are the layouts of the first two RTL versions, which were not signed
 off, and whose area and cells were not kept.
 
+R31 is release 2.6, release 2.5's function with the repair of a live frame
+behind a waiting layout restart, laid out anew with release 2.2's recipe
+(variants ``eco6`` and ``eco6_eco``). Its WNS and hold are the last stage's
+own timing. v1 is the trial layout of the first RTL version; v2 the
+metal-only stage of the second on release 2.5's layout, whose WNS and hold
+are the pre-route timing of the changed ends and whose sign-off failed
+``equiv``. Neither was signed off.
+
 Release figures
 ---------------
 
-The README gives release 2.4 beside release 2.5, and the figures of every
-release before 2.4 are kept here. Release 1.0's figures come from run R10,
+The README gives release 2.5 beside release 2.6, and the figures of every
+release before 2.5 are kept here. Release 1.0's figures come from run R10,
 ``make signoff`` from a clean checkout of commit 98972d9, which runs R11
 and R16 rebuilt unchanged. Release 1.1's come from run R12 and were rebuilt
 by runs R13 and R16. Release 1.2's come from run R16, ``make spare`` and
@@ -526,3 +537,42 @@ router violations, DRC, LVS        none                        0, clean         
 
 From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix, D the
 stage's DEF comparison. Power table: ``doc/power_table_eco3.rst``.
+
+Release 2.4's figures come from run R29, ``make eco4`` from a clean
+checkout of commit 468d580 (``runs/r29_eco4.rst``). Release 2.4 (ID
+0x5742_0204) passed ``signoff run --release`` in R29.
+
+=================================  ==========================  ============================  ====
+Target                             Limit                       Release 2.4 (R29)             From
+=================================  ==========================  ============================  ====
+``clk_core`` period                833 ps                      833 ps                        S
+setup at SS, func                  slack at least 0            +19.2 ps (settings take into  S
+                                                               ``line_count``),
+                                                               ``bl_ready`` +22.0 ps
+setup at SS, shift                 slack at least 0            +4,943.1 ps (ID read bit 2)   S
+hold at FF, func / shift           slack at least 0            +10.0 / +10.0 ps              S
+sustained pixels a cycle           at least 1.99               1.9974                        B
+power at TT on the workload        at most 70.0 mW             67.04 mW                      S
+static IR drop, worst rail         at most 2%                  1.72%                         S
+die area                           at most 32,450 um2          32,361 um2, release 2.2's     S
+utilization, start / final         54% at the start            54.1% / 59.1%                 M
+cells as placed                    about 36,000 planned        35,233 (27 spares used)       S
+nets rerouted                      the plan's count            50 (plan 50)                  S
+wire length                        none                        324,863 um                    S
+SLVT cells                         at most 28%                 4.5%                          M
+hold buffers                       at most 10% of cell area    3,989 (5.76%)                 M
+``clk_core`` insertion, SS, mean   at most 350 ps              253 / 292 ps (func / shift)   C
+skew outside groups, SS            at most 80 ps               33 ps (``clk_core``)          C
+scheduled offsets, SS              within 20 ps of plan        banks 76.6 for 70,            C
+                                                               blender 124.0 for 125 ps
+scheduled offsets, FF              within 13 ps of plan        banks 51.5 for 47,            C
+                                                               blender 83.8 for 85 ps
+clock tree pin slew, SS and FF     at most 60 ps               54.4 ps (``clk_core``)        C
+clock-pin slew at TT               at most 60 ps               28.1 ps                       S
+coverage (lines / branches)        at least 90%                99.7% / 99.8%                 S
+mutants (all / control)            at least 85% / 70%          90% / 95%                     S
+router violations, DRC, LVS        none                        0, clean                      S
+=================================  ==========================  ============================  ====
+
+From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix. Power
+table: ``doc/power_table_eco4.rst``.
