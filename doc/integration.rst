@@ -545,6 +545,9 @@ chip:
   clock trees and routing are new, so every view, the netlist, the SPEF,
   the chains' order and the test patterns must be taken anew. The chains
   hold 7,489 flops, five more than release 2.5's, all on ``clk_core``.
+- The worst hold slack at FF is +6.5 ps in scan shift and +8.1 ps in
+  ``func``, against +6.3 and +9.0 ps in release 2.5 (*Dipladenia-WB*,
+  Targets and results).
 
 Release 2.6's pins, supply straps, clock insertion and chains, generated
 from its final layout, follow.
