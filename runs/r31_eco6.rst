@@ -106,15 +106,16 @@ and the frames that follow. On the work build:
   the input register (*Dipladenia-WB interface*, Ready). Every release
   does the same. The default check allows that one cycle and no other
   wait, and the strict mode stays a listed miss outside CI.
-- ``make test-eco6-mutants`` (14 mutants, before the two word size mutants
-  were added): 9 killed, 3 listed misses (``epoch_assert_equal``,
-  ``keep_cut_beats``, ``load_every_restart``, each with its reason) and 2
-  survivors, ``last_every_restart`` and ``pending_first_done``. Both end
-  the pending state at the first of two restarts; the test's second
-  layout is linear like the first, so the early load gives the same count,
-  and the window before the second restart is a few cycles. A second
-  layout in tile order would show it; that case was not written. The
-  mutants ``packer_size_late`` and ``converter_size_late`` were not run.
+- ``make test-eco6-mutants`` (16 mutants, 20 minutes beside CI): 11
+  killed, 3 listed misses (``epoch_assert_equal``, ``keep_cut_beats``,
+  ``load_every_restart``, each with its reason) and 2 survivors,
+  ``last_every_restart`` and ``pending_first_done``. Both end the pending
+  state at the first of two restarts; the test's second layout is linear
+  like the first, so the early load gives the same count, and the window
+  before the second restart is a few cycles. A second layout in tile order
+  would show it; that case was not written. Both word size mutants
+  (``packer_size_late``, ``converter_size_late``) are killed by the 16 bpp
+  second set (``BLENDER STALLED``).
 - ``restart_chain`` (exploratory, ``eco6.sh chain``) ran three tricks in
   one restart with the AXI side held: no assertion, no stray burst, the
   memory image matched. It did not reach the five queued words of the
