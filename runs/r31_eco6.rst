@@ -232,3 +232,14 @@ folder, beside a CI run:
    SIGNOFF PASS dipladenia_wb_eco6: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its report reads ``release: true`` with nothing not run.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 047a257, with an empty ``HOME``, only
+``PATH`` and an empty build folder, beside the release and mutant runs, had
+passed every step up to and including ``test-eco6`` and ``test-eco6-loss``
+after 6,280 s (``eco6-function`` among them). The steps after them, which
+this release does not change, were still running when this record was
+written, so no exit status of that run is given here. Later commits change
+documents and records only.
