@@ -255,7 +255,8 @@ frame cut short has taken the last entry.
 Drop
 ~~~~
 
-With the panel live the blender is never held for the write buffer. A beat
+With the panel live the blender is never held for the write buffer, beyond
+the one cycle at a frame's second beat that Ready states. A beat
 that finds no room in the write buffer stops the writeback of its frame:
 
 - the complete 64-byte segments already in the buffer are still written to
@@ -522,7 +523,7 @@ acknowledged as usual.
        release 2.5, release 2.4 with the frame start repair at a change
        of ready selection, reads 0x5742_0205, and release 2.6, release
        2.5 with the repair of a live frame behind a waiting layout
-       restart made from its spare cells, reads 0x5742_0206.
+       restart, laid out anew, reads 0x5742_0206.
      - 
      - RO
      -
