@@ -975,5 +975,10 @@ area:
 # buffer to drain, laid out anew with release 2.2's recipe (flow/eco6.mk).
 -include flow/eco6.mk
 
+# RELEASE 2.7
+# The repair of a live frame start refused just after a layout restart on an
+# empty buffer, laid out anew with release 2.2's recipe (flow/eco7.mk).
+-include flow/eco7.mk
+
 -include scripts/power_table.mk
 -include tests/lockstep/lockstep.mk
