@@ -307,8 +307,9 @@ CI_OUT = build/signoff_ci
 .PHONY: ci ci-unit ci-function ci-early ci-equivalence
 
 ci: ci-unit ci-function eco1-function spare-function eco2-function grade-function lowpower-function area-function eco3-function \
-  eco4-function eco5-function eco6-function test-ready-bound test-ready-bound-lowpower test-lockstep test-lockstep-cases test-lockstep-eco3 \
+  eco4-function eco5-function eco6-function eco7-function test-ready-bound test-ready-bound-lowpower test-lockstep test-lockstep-cases test-lockstep-eco3 \
   test-lockstep-eco3-cases test-panel-clear test-panel-clear-loss test-eco4 test-eco4-loss test-eco5 test-eco5-loss test-eco6 test-eco6-loss \
+  test-eco7 test-eco7-loss \
   test-gated-storage test-power-table \
   test-eco-netlist test-spare-check test-spare-check-used test-eco-cones test-eco-cones-clone test-eco-cones-tie test-def-splice \
   test-lef-compare test-lef-order ci-flow ci-early ci-equivalence check-floorplan test-check-floorplan

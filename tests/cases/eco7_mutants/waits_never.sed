@@ -1,0 +1,3 @@
+# Damages: frame_admission.sv
+# wait mark never set
+s/^\(      restart_waits <= \)waits_next;$/\11'b0;/
