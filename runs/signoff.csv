@@ -125,6 +125,20 @@ dipladenia_wb_eco6,setup_slack_ns,0.042968
 dipladenia_wb_eco6,synth_cells,27955
 dipladenia_wb_eco6,timed_endpoints,33982
 dipladenia_wb_eco6,wire_length_um,322032
+dipladenia_wb_eco7,bench_pixels_per_cycle,1.9974
+dipladenia_wb_eco7,cell_area_um2,5609.84
+dipladenia_wb_eco7,core_area_um2,30793
+dipladenia_wb_eco7,die_area_um2,32360.6
+dipladenia_wb_eco7,excepted_endpoints,720
+dipladenia_wb_eco7,exceptions,14
+dipladenia_wb_eco7,hold_slack_ns,0.008846
+dipladenia_wb_eco7,max_delays_ns,0.833
+dipladenia_wb_eco7,period_ns,0.833
+dipladenia_wb_eco7,power_mw,67.137
+dipladenia_wb_eco7,setup_slack_ns,0.021389
+dipladenia_wb_eco7,synth_cells,27406
+dipladenia_wb_eco7,timed_endpoints,33986
+dipladenia_wb_eco7,wire_length_um,341085
 dipladenia_wb_lowpower,bench_pixels_per_cycle,1.9974
 dipladenia_wb_lowpower,cell_area_um2,5585.5
 dipladenia_wb_lowpower,core_area_um2,31728.4
