@@ -15,8 +15,8 @@ The fault
 Release 2.6 refuses a first beat with the panel live whenever a restart is
 pending (``restart_pending``). A live first beat of a new layout that finds
 the buffer empty is itself taken as a restart, and the pending state lasts
-until the writer has done it (``restart_done`` with the last epoch), three
-to four cycles even with nothing in the buffer. A live frame whose first
+until the writer has done it (``restart_done`` with the last epoch), two
+cycles even with nothing in the buffer. A live frame whose first
 beat comes in those cycles, for example after a frame cut after one or two
 beats, is dropped with FRAME_DROPPED although no cause that Drop names
 holds (*Dipladenia-WB interface*, Drop).
@@ -40,7 +40,10 @@ A live frame behind a restart on an empty buffer puts its words behind the
 restart token. The writer passes that token as soon as the restart's frame
 is at the head of the frame queue, one cycle after its first beat, so the
 restart is done before the frame's first word leaves the converter and
-nothing piles up in the 4-word queue.
+nothing piles up in the 4-word queue. A probe of ``restart_empty`` (seed 1)
+shows the pending state high for the two cycles after the restart's first
+beat, the writer's restart in the first of them, and no word pushed into
+the queue while it is pending.
 
 A mark from the write buffer alone (drain active, or a queued frame of the
 writer's epoch) needs no flop, but it reads the restart's own frame as old
@@ -67,10 +70,16 @@ Tests
 -----
 
 - ``restart_empty`` (``make test-eco7``) runs the case above with the cut
-  after one to eight beats and checks that the cut frame is dropped and the
-  next two frames are written in full with FRAME_DONE. ``make test-eco7``
-  also runs release 2.6's ``restart_live``, ``ready_change`` and
-  ``ready_sets``.
+  after one to eight beats, at 32 and 16 bpp. The next two frames must be
+  written whole with FRAME_DONE, the second first beat must be accepted
+  exactly the cut's length after the first, and the cut frame may write
+  only its whole segments (Drop). It then reruns ``restart_live``'s
+  waiting restart, where a live first beat one to three beats behind must
+  still be refused with nothing written.
+- ``make test-eco7`` also runs release 2.6's ``restart_live``,
+  ``ready_change`` and ``ready_sets`` on release 2.7's RTL.
 - On release 2.6's RTL with release 2.7's bench and model (``make
-  test-eco7-loss``) it must fail with every seed.
-- ``make test-eco7-mutants`` runs it on mutants of the new lines.
+  test-eco7-loss``) ``restart_empty`` must report the refused live frame
+  with every seed.
+- ``make test-eco7-mutants`` runs the tests on seven mutants of the new
+  lines.

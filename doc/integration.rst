@@ -43,13 +43,18 @@ Hand-off views
        written in, clocks propagated, and every port delay resolved to its
        clock and reference register as sign-off reads it at that corner
 
-Release 2.6 is the current release, a new layout of release 2.5's
-function with one repair, that goes into release 2.5's slot with the same
+Release 2.7 is the current release, a new layout of release 2.6's
+function with one repair, that goes into release 2.6's slot with the same
 outline and pins. It is handed over from its own layout: ``make
-eco6-handoff`` writes the views into ``build/handoff_eco6``, ``make
-eco6-handoff-check`` reads them back, and ``make eco6-lef-check`` holds the
+eco7-handoff`` writes the views into ``build/handoff_eco7``, ``make
+eco7-handoff-check`` reads them back, and ``make eco7-lef-check`` holds the
 LEF's pins to release 1.0's names, directions, layers, edges and order. The
-changes are below (Release 2.6 changes).
+changes are below (Release 2.7 changes).
+
+Release 2.6, a new layout of release 2.5's function with one repair, is
+handed over from its own layout in the same way (``make eco6-handoff``,
+``make eco6-handoff-check``, ``make eco6-lef-check``). Its outline and pins
+are release 2.5's (Release 2.6 changes).
 
 Release 2.5, a new layout of release 2.4's function with one repair, is
 handed over from its own layout in the same way (``make eco5-handoff``,
@@ -526,6 +531,34 @@ its final layout, follow.
    :start-after: .. integration-tables: supply pins
    :end-before: .. integration-tables: end
 
+Release 2.7 changes
+-------------------
+
+Release 2.7 is release 2.6 with the repair of a live frame refused just
+after a layout restart on an empty buffer (*Dipladenia-WB release 2.7
+change plan*), laid out anew. The ID reads 0x5742_0207. For the chip:
+
+- A frame with the panel live whose first beat comes one or two cycles
+  after a first beat that starts a new layout on an empty buffer is written,
+  where release 2.6 refused it with FRAME_DROPPED. A live frame is still
+  refused while a restart waits for data to leave the buffer.
+- The outline, pins and pin order are release 2.6's, and so are the
+  floorplan, power grid, clock plan and spare groups. Cells, placement,
+  clock trees and routing are new, so every view, the netlist, the SPEF,
+  the chains' order and the test patterns must be taken anew. The chains
+  hold 7,490 flops, one more than release 2.6's, on ``clk_core``.
+- The worst hold slack at FF is +8.8 ps in both modes, against +6.5 ps
+  (scan shift) and +8.1 ps (``func``) in release 2.6, and the worst setup
+  slack at SS in ``func`` is +21.4 ps at ``bl_ready`` (*Dipladenia-WB*,
+  Targets and results).
+
+Release 2.7's pins, supply straps, clock insertion and chains, generated
+from its final layout, follow.
+
+.. include:: integration_tables_eco7.rst
+   :start-after: .. integration-tables: pin edges
+   :end-before: .. integration-tables: end
+
 Release 2.6 changes
 -------------------
 
@@ -878,15 +911,20 @@ Known weaknesses
   ``rst_cfg_n``) make the packer pack the first frame in the second set's
   size, so its words and the write buffer's tokens disagree and words go
   to the wrong frames. Release 2.6 carries the word size with each beat.
+- In release 2.6, a frame with the panel live whose first beat comes one or
+  two cycles after a first beat that starts a new layout on an empty buffer
+  (after a frame cut after one or two beats, say) is refused with
+  FRAME_DROPPED and nothing of it is written, although nothing waits for
+  the buffer (*Dipladenia-WB interface*, Ready). Release 2.7 writes it.
 - In every release, a frame with the panel live that follows a frame with
   the panel off and writeback on can wait one cycle at its second beat,
   since ``bl_ready`` is chosen from the beat in the input register
   (*Dipladenia-WB interface*, Ready). The release 2.6 bench's strict mode
   (``make test-eco6-strict``) fails on it.
-- In release 2.6, only frames with the panel off can wait behind a layout
-  restart, each with at most two words before ``bl_ready`` falls, and each
-  after the first needs its own ``rst_cfg_n`` timed to a first beat, after
-  a live frame. Three of them within one restart, with the AXI side held,
+- In releases 2.6 and 2.7, only frames with the panel off can wait behind a
+  layout restart that waits for the buffer to drain, each with at most two
+  words before ``bl_ready`` falls, and each after the first needs its own
+  ``rst_cfg_n`` timed to a first beat, after a live frame. Three of them within one restart, with the AXI side held,
   can bring five words to the 4-word queue, and a fourth waiting restart
   would not be told apart from none. No test reaches either
   (*Dipladenia-WB release 2.6 change plan*, Limits).

@@ -224,7 +224,11 @@ falls within 4 cycles of it and stays low until the buffer is empty. A
 first beat with the panel off that finds no free word is taken in the same
 way, and its frame waits for the empty buffer. While such a frame waits, a
 first beat with the panel live is refused (Drop), because its beats cannot
-be held.
+be held. A frame of another layout whose first beat finds the buffer
+already empty waits for nothing, and the frames that follow it are taken
+as usual. Release 2.6 also refuses a first beat with the panel live that
+comes while such a restart is still being done, up to two cycles after the
+first beat that started it.
 
 A frame leaves the queue when the write buffer starts to drain it. With
 the panel off and writeback on, ``bl_ready`` falls at most 3 cycles after
@@ -521,9 +525,11 @@ acknowledged as usual.
        spare cells, reads 0x5742_0203, release 2.4, release 2.3 with
        the frame queue and settings status repairs, reads 0x5742_0204,
        release 2.5, release 2.4 with the frame start repair at a change
-       of ready selection, reads 0x5742_0205, and release 2.6, release
+       of ready selection, reads 0x5742_0205, release 2.6, release
        2.5 with the repair of a live frame behind a waiting layout
-       restart, laid out anew, reads 0x5742_0206.
+       restart, laid out anew, reads 0x5742_0206, and release 2.7,
+       release 2.6 with the repair of a live frame just after a layout
+       restart on an empty buffer, laid out anew, reads 0x5742_0207.
      - 
      - RO
      -

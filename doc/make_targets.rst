@@ -14,13 +14,13 @@ Target                        Result
                               ``ci-function``, ``eco1-function``, ``spare-function``,
                               ``eco2-function``, ``grade-function``, ``lowpower-function``,
                               ``area-function``, ``eco3-function``, ``eco4-function``,
-                              ``eco5-function``, ``eco6-function``,
+                              ``eco5-function``, ``eco6-function``, ``eco7-function``,
                               ``test-ready-bound``, ``test-ready-bound-lowpower``,
                               ``test-lockstep``, ``test-lockstep-cases``, ``test-lockstep-eco3``,
                               ``test-lockstep-eco3-cases``, ``test-panel-clear``,
                               ``test-panel-clear-loss``, ``test-eco4``, ``test-eco4-loss``,
                               ``test-eco5``, ``test-eco5-loss``, ``test-eco6``,
-                              ``test-eco6-loss``,
+                              ``test-eco6-loss``, ``test-eco7``, ``test-eco7-loss``,
                               ``test-gated-storage``, ``test-power-table``,
                               the failure cases ``test-eco-netlist``,
                               ``test-spare-check``, ``test-spare-check-used``, ``test-eco-cones``,
@@ -445,6 +445,52 @@ Target                            Result
                                   views, release 2.2's and 2.3's layouts, ``eco4-synth`` and
                                   ``eco4-layout``, then every part from ``eco4-signoff-check``
                                   on, each whatever the others give
+================================  ================================================================
+
+Release 2.7
+-----------
+
+================================  ================================================================
+Target                            Result
+================================  ================================================================
+``eco7-sources``                  release 2.7's patched copy in ``build/eco7/src`` and its
+                                  ``build/eco7/design.json``
+``eco7-synth``                    its synthesis with unit names at 833 ps, the netlist of the
+                                  layout and of sign-off's equivalence
+``eco7-function``                 the function checks of ``signoff/dipladenia_wb_eco7.toml``,
+                                  which CI runs
+``eco7-layout``                   release 2.2's layout recipe on that netlist (variants ``eco7``
+                                  and ``eco7_eco``), the last stage with the clock slew step
+``eco7-place``, ``eco7-grt``      the layout through placement, or through global routing
+``eco7-last-stage``               the last stage alone, on the kept layout
+``eco7-place-report``,            timing by clock, area and congestion of the placed and final
+``eco7-final-report``             layout
+``eco7-signoff-check``            the whole sign-off run of ``signoff/dipladenia_wb_eco7.toml``
+``eco7-own-checks``               ``eco7-own-block``, ``eco7-spare-check`` and
+                                  ``eco7-check-floorplan``
+``eco7-own-block``                the block's own checks on release 2.7's layout, and
+                                  ``doc/clock_plan_table_eco7.rst``
+``eco7-spare-check``              the spare check of release 2.7's spare groups
+``eco7-check-floorplan``          the floorplan check of release 2.7's placed DEF
+``eco7-integration-tables``       ``doc/integration_tables_eco7.rst``
+``eco7-handoff``                  release 2.7's hand-off views in ``build/handoff_eco7``
+``eco7-handoff-check``            their read-back
+``eco7-lef-check``                release 2.7's LEF against release 1.0's pins by edge and order
+``eco7-ready-bound-netlist``      the ready bound's test on release 2.7's final netlist
+``eco7-image``                    ``doc/layout_eco7.png``
+``power-table-eco7``              ``doc/power_table_eco7.rst`` from release 2.7's sign-off run
+``test-eco7``                     the restart test on an empty buffer, with release 2.6's live
+                                  restart, ready change and ready sets tests, on release 2.7's
+                                  RTL, three seeds
+``test-eco7-loss``                the restart test on an empty buffer on release 2.6's RTL, where
+                                  it must see the fault
+``test-eco7-mutants``             that test and the live restart test on mutants of release
+                                  2.7's new lines
+``eco7``                          release 2.7 from a clean checkout: the release 1.0 database and
+                                  views, release 2.2's to 2.6's layouts (release 2.6's final DEF
+                                  is the frozen start), ``eco7-layout``, then every
+                                  part from ``eco7-signoff-check`` on, each whatever the others
+                                  give
 ================================  ================================================================
 
 Release 2.6
