@@ -59,6 +59,7 @@ R30        release       +36.9   0     +9.5   17        0    5,579    34,957  ``
 R31 v1     last stage    +26.6   0     \-     \-        0    \-       \-      ``r31_eco6.rst``
 R31 v2     metal-only    +36.8   0     +19.8  none      0    5,579    34,957  ``r31_eco6.rst``
 R31        release       +40.6   0     +8.2   6         0    5,695    36,374  ``r31_eco6.rst``
+R32        release       +18.8   0     +9.4   58        0    5,610    35,403  ``r32_eco7.rst``
 =========  ============  ======  ====  =====  ========  ===  =======  ======  ==============================
 
 The first pass was made with ``OUTSTANDING`` at 32. R1 to R4 used the netlist
@@ -157,11 +158,16 @@ metal-only stage of the second on release 2.5's layout, whose WNS and hold
 are the pre-route timing of the changed ends and whose sign-off failed
 ``equiv``. Neither was signed off.
 
+R32 is release 2.7, release 2.6's function with the repair of a live frame
+refused just after a layout restart on an empty buffer, laid out anew with
+release 2.2's recipe (variants ``eco7`` and ``eco7_eco``). Its WNS and hold
+are the last stage's own timing over both modes.
+
 Release figures
 ---------------
 
-The README gives release 2.5 beside release 2.6, and the figures of every
-release before 2.5 are kept here. Release 1.0's figures come from run R10,
+The README gives release 2.6 beside release 2.7, and the figures of every
+release before 2.6 are kept here. Release 1.0's figures come from run R10,
 ``make signoff`` from a clean checkout of commit 98972d9, which runs R11
 and R16 rebuilt unchanged. Release 1.1's come from run R12 and were rebuilt
 by runs R13 and R16. Release 1.2's come from run R16, ``make spare`` and
@@ -576,3 +582,42 @@ router violations, DRC, LVS        none                        0, clean         
 
 From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix. Power
 table: ``doc/power_table_eco4.rst``.
+
+Release 2.5's figures come from run R30, ``make eco5`` from a clean
+checkout of d32e147 (``runs/r30_eco5.rst``). Release 2.5 (ID 0x5742_0205)
+passed ``signoff run --release`` in R30.
+
+=================================  ==========================  ============================  ====
+Target                             Limit                       Release 2.5 (R30)             From
+=================================  ==========================  ============================  ====
+``clk_core`` period                833 ps                      833 ps                        S
+setup at SS, func                  slack at least 0            +46.7 ps (frame settings      S
+                                                               into the converter),
+                                                               ``bl_ready`` +38.9 ps
+setup at SS, shift                 slack at least 0            +5,004.9 ps (``cfg_addr``     S
+                                                               into the transfer copy)
+hold at FF, func / shift           slack at least 0            +9.0 / +6.3 ps                S
+sustained pixels a cycle           at least 1.99               1.9974                        B
+power at TT on the workload        at most 70.0 mW             66.98 mW                      S
+static IR drop, worst rail         at most 2%                  1.74%                         S
+die area                           at most 32,450 um2          32,361 um2, release 2.2's     S
+utilization, start / final         54% at the start            54.2% / 59.0%                 M
+cells as placed                    about 36,000 planned        34,957 (no spare used)        M
+SLVT cells                         at most 28%                 4.6%                          M
+hold buffers                       at most 10% of cell area    3,513 (5.14%)                 M
+wire length                        none                        323,853 um                    S
+``clk_core`` insertion, SS, mean   at most 350 ps              240 / 279 ps (func / shift)   C
+skew outside groups, SS            at most 80 ps               28 ps (``clk_core``)          C
+scheduled offsets, SS              within 20 ps of plan        banks 66.0 for 70,            C
+                                                               blender 130.2 for 125 ps
+scheduled offsets, FF              within 13 ps of plan        banks 45.0 for 47,            C
+                                                               blender 86.9 for 85 ps
+clock tree pin slew, SS and FF     at most 60 ps               55.0 ps (``clk_fab``)         C
+clock-pin slew at TT               at most 60 ps               28.2 ps                       S
+coverage (lines / branches)        at least 90%                99.7% / 99.8%                 S
+mutants (all / control)            at least 85% / 70%          90% / 95%                     S
+router violations, DRC, LVS        none                        0, clean                      S
+=================================  ==========================  ============================  ====
+
+From: S sign-off, B bench ``test=workload``, C clock plan, M cell mix. Power
+table: ``doc/power_table_eco5.rst``.
