@@ -168,10 +168,6 @@ route above.
 What failed or went unchecked:
 
 - The surviving mutant above.
-- The clean ``make eco7`` from an empty build folder was not run as one
-  target; its layouts were built on this machine from an empty folder by
-  the same targets in turn (``signoff-layout`` to ``eco6-layout``, then
-  ``eco7-synth`` and ``eco7-layout``), and its parts one by one.
 - ATPG was not run.
 
 Release
@@ -194,6 +190,18 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of 5422368, with an empty ``HOME``, only
-``PATH`` and an empty build folder, started beside the release run. It
-had not finished when this record was written, so no exit status is given
-here. Later commits change documents and records only.
+``PATH`` and an empty build folder, beside the release run and the clean
+build below: exit 0 after 7,454 s (``eco7-function``, ``test-eco7`` and
+``test-eco7-loss`` among its steps). Later commits change documents and
+records only.
+
+Clean build
+-----------
+
+``make eco7`` in a fresh clone of ca0f166 (records and documents only
+since 5422368), empty ``HOME`` and build folder, beside CI: exit 0 after
+3,328 s, every part passed, its sign-off SIGNOFF PASS with 30 checks
+(``record`` included, so the figures repeat R32's). The final DEFs of
+releases 2.2, 2.4, 2.5, 2.6 and 2.7 are byte-identical to the work
+build's (2.7: ``1bd2d557...``, 2.6: ``4f4e9ead...``). The generated tables
+and the picture differ only in the dates that they print.
