@@ -73,8 +73,9 @@ Tests
   loss run stops on release 2.7's RTL.
 - ``make test-eco7-mutants`` (11 minutes): 6 of 7 killed. ``waits_never``
   is killed by the RTL assertion ``word_queue_overflow`` in the waiting
-  case, not by the bench's own check; whether the bench alone would catch
-  it with assertions off was not run. ``waits_not_inherited`` survives and
+  case. Run once more by hand with assertions off (``restart_empty`` seed
+  1, ``+verilator+noassert``), the bench alone fails it too: a frame writes
+  0 of 4 bursts and bursts match no frame sent (``STRAY BURST``). ``waits_not_inherited`` survives and
   is listed: it differs only when the buffer is empty while a marked
   restart is pending, which its own queued frame prevents except in the
   cycle or two before that restart is done.
